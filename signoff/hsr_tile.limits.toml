@@ -1,0 +1,29 @@
+# Reconciler tile, hardened eight times under hsr_top
+kind = "block"
+kit = "asap7"
+
+# Twice the estimate of 27,000 cells
+cells = 54000
+
+# 3% per rail at 1.25 times the worst power is 2.4% at the workload's power,
+# shared 0.5% in the tile and 1.9% at the top
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Core clock, 1.125 GHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.027]
+
+# Shift clock of the tile's column, 250 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.027]
