@@ -42,7 +42,7 @@ package hsr_pkg;
   // Ordering figures of the top
   localparam int CLEAR_WAIT = 4;
   localparam int RESULT_PLACES = 16;
-  localparam int RESULT_CREDITS = 4;
+  localparam int RESULT_CREDITS = 6;
   localparam int ORDER_DEPTH = 32;
   localparam int SURV_FIFO_DEPTH = 4;
 
