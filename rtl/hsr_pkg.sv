@@ -46,4 +46,98 @@ package hsr_pkg;
   localparam int ORDER_DEPTH = 32;
   localparam int SURV_FIFO_DEPTH = 4;
 
+  // Return direction bits, set by the tile from its depth function state.
+  // A return with neither LESS nor GREATER set is undirected.
+  localparam int DIR_W = 3;
+  localparam int DIR_LESS = 0;
+  localparam int DIR_GREATER = 1;
+  localparam int DIR_OR_EQUAL = 2;
+
+  // Quad test bits of a depth function, decoded once per bank. "Above" is
+  // the low end a against the sample's zmax, "below" the high end b against
+  // its zmin, and the point is a = b = zmin = zmax.
+  localparam int RULE_W = 14;
+  localparam int RULE_ABOVE_EQUAL = 0;
+  localparam int RULE_BELOW_EQUAL = 1;
+  localparam int RULE_KILL_ABOVE = 2;
+  localparam int RULE_KILL_BELOW = 3;
+  localparam int RULE_KILL_POINT = 4;
+  localparam int RULE_KILL_ALL = 5;
+  localparam int RULE_ACCEPT_ABOVE = 6;
+  localparam int RULE_ACCEPT_BELOW = 7;
+  localparam int RULE_ACCEPT_ALL = 8;
+  localparam int RULE_CONTEST = 9;
+  localparam int RULE_LOW_MIN = 10;
+  localparam int RULE_LOW_MAX = 11;
+  localparam int RULE_HIGH_MIN = 12;
+  localparam int RULE_HIGH_MAX = 13;
+
+  // Direction of a depth function's class
+  function automatic logic [DIR_W-1:0] func_direction(input logic [2:0] func);
+    logic [DIR_W-1:0] direction;
+    direction = '0;
+    direction[DIR_LESS] = (func == FUNC_LESS) || (func == FUNC_LEQUAL);
+    direction[DIR_GREATER] = (func == FUNC_GREATER) || (func == FUNC_GEQUAL);
+    direction[DIR_OR_EQUAL] = (func == FUNC_LEQUAL) || (func == FUNC_GEQUAL);
+    return direction;
+  endfunction
+
+  // Quad test bits of a depth function
+  function automatic logic [RULE_W-1:0] func_rule(input logic [2:0] func);
+    logic [RULE_W-1:0] rule;
+    rule = '0;
+    case (func)
+      FUNC_NEVER: begin
+        rule[RULE_KILL_ALL] = 1'b1;
+      end
+      FUNC_LESS: begin
+        rule[RULE_ABOVE_EQUAL] = 1'b1;
+        rule[RULE_KILL_ABOVE] = 1'b1;
+        rule[RULE_ACCEPT_BELOW] = 1'b1;
+        rule[RULE_CONTEST] = 1'b1;
+        rule[RULE_LOW_MIN] = 1'b1;
+        rule[RULE_HIGH_MIN] = 1'b1;
+      end
+      FUNC_EQUAL: begin
+        rule[RULE_KILL_ABOVE] = 1'b1;
+        rule[RULE_KILL_BELOW] = 1'b1;
+      end
+      FUNC_LEQUAL: begin
+        rule[RULE_BELOW_EQUAL] = 1'b1;
+        rule[RULE_KILL_ABOVE] = 1'b1;
+        rule[RULE_ACCEPT_BELOW] = 1'b1;
+        rule[RULE_CONTEST] = 1'b1;
+        rule[RULE_LOW_MIN] = 1'b1;
+        rule[RULE_HIGH_MIN] = 1'b1;
+      end
+      FUNC_GREATER: begin
+        rule[RULE_BELOW_EQUAL] = 1'b1;
+        rule[RULE_KILL_BELOW] = 1'b1;
+        rule[RULE_ACCEPT_ABOVE] = 1'b1;
+        rule[RULE_CONTEST] = 1'b1;
+        rule[RULE_LOW_MAX] = 1'b1;
+        rule[RULE_HIGH_MAX] = 1'b1;
+      end
+      FUNC_NOTEQUAL: begin
+        rule[RULE_KILL_POINT] = 1'b1;
+        rule[RULE_ACCEPT_ABOVE] = 1'b1;
+        rule[RULE_ACCEPT_BELOW] = 1'b1;
+        rule[RULE_LOW_MIN] = 1'b1;
+        rule[RULE_HIGH_MAX] = 1'b1;
+      end
+      FUNC_GEQUAL: begin
+        rule[RULE_ABOVE_EQUAL] = 1'b1;
+        rule[RULE_KILL_BELOW] = 1'b1;
+        rule[RULE_ACCEPT_ABOVE] = 1'b1;
+        rule[RULE_CONTEST] = 1'b1;
+        rule[RULE_LOW_MAX] = 1'b1;
+        rule[RULE_HIGH_MAX] = 1'b1;
+      end
+      FUNC_ALWAYS: begin
+        rule[RULE_ACCEPT_ALL] = 1'b1;
+      end
+    endcase
+    return rule;
+  endfunction
+
 endpackage
