@@ -426,7 +426,10 @@ accepted up to edge c - 1. A tile has ``RESULT_PLACES`` places, the order queue
 ``ORDER_DEPTH`` entries. A return holds both from its acceptance until the
 merge retires it.
 
-Survivors. The merge retires returns in acceptance order. A return whose mask
+Survivors. The merge retires returns in acceptance order. Each return's
+bin number is the count of bin starts issued before it, and its sequence
+number restarts at the first return after a bin start, even when 256 bin
+starts have brought the bin number round to the same value. A return whose mask
 is zero gives no survivor. The k-th survivor after reset goes out on slot k
 mod 2, so the consumer reads the slots alternately, and each slot's
 survivors are in order. Each slot has its own queue of ``SURV_FIFO_DEPTH``, so
@@ -439,15 +442,18 @@ Rules for the sender
    quad. This covers the longest wait of a quad in the intake (14 edges,
    behind three bin starts) and the two edges that N takes to reach the return
    side.
-2. At the edge a return is accepted, the newest tag accepted on either
-   rasterizer slot up to and including that edge is at most 511 ahead of the
-   return's tag.
+2. Every tag accepted on either rasterizer slot up to two edges after the
+   edge that accepts a return is at most 511 ahead of the return's tag. The
+   two edges cover a return held by a split pair, which is judged against
+   quads issued up to its own issue edge.
 3. A bin start is accepted at a later edge than every return of the previous
    bin.
 4. Tags are accepted in primitive order: each quad's tag is equal to or at most
    511 ahead of the previous one.
-5. At most one return is sent for each quad accepted in the bin, carrying the
-   quad's tile and quad index. Shaders never discard samples.
+5. Exactly one return is sent for each quad accepted in the bin, carrying
+   the quad's tile and quad index. Shaders never discard samples.
+6. State packets come only between primitives: no state packet is accepted
+   between two quads with one tag.
 
 Requests that meet
 ------------------
@@ -480,8 +486,10 @@ Requests that meet
      - Returns of quads from before the change settle undirected.
    * - A return lagging 511 primitives
      - Extended exactly under rule 2.
-   * - Two returns with the same tile and quad index
-     - Against rule 5; the second settles as the table says.
+   * - Two returns for one quad, or none
+     - Against rule 5. A second return settles as the tables say. A quad
+       without a return leaves its samples PENDING until its tag comes round
+       again 1,024 primitives later.
    * - Reset in mid-traffic
      - Everything in flight is lost: no survivor is sent for a return accepted
        before the reset, samples return to their reset value, and survivor

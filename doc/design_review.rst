@@ -1,0 +1,213 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it step by step, recomputed its budgets and reported only faults they could
+show, each with its failing case (R1 to R11). A second reading of the plan
+found S1 to S5, and writing the specification found S6 to S9. Sections named
+below are those of the specification unless the interface specification is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A quad under LEQUAL makes a sample CONTESTED [0.40, 0.50], the
+       function becomes LESS, and the quad's return of 0.50 is settled by
+       LESS (0.50 < 0.50 fails), so a fragment that wins its tie gets no
+       survivor. GREATER after LESS likewise raises a resolved depth.
+     - high
+     - Each tile keeps the tag of the first quad under a new function, and
+       older returns settle undirected (interface specification, section
+       Function-change tag).
+     - ``test=funcchange``, Murphi message model
+   * - R2
+     - A quad held one cycle by a crossbar conflict meets its own return at
+       the sample. The return goes first, finds no PENDING, and the quad is
+       lost. The tag extension also reads an N without that quad.
+     - high
+     - Return path one register longer (T0b). The input queues can hold a
+       quad 14 edges, so rule 1 now puts a return 20 edges after its quad,
+       and N is kept at the top (section Ordering).
+     - ``test=conflict``, Murphi pipeline model
+   * - R3
+     - An AMBIGUOUS sample is refined by a tag match with a primitive 1,024
+       tags old, and the return's depth for a lane its quad did not cover
+       lowers zmax below the visible depth, so a later visible quad is
+       killed.
+     - high
+     - A return does not change AMBIGUOUS. It survives when its depth lies in
+       the interval.
+     - ``test=wrap``, Murphi message model
+   * - R4
+     - Eight-bit quad coordinates reach only 512 pixels, so a quad at
+       x = 1000 aliases into the bin or is dropped.
+     - high
+     - x and y are the low eight bits, the bin origin is full width, and the
+       offset is taken modulo 256.
+     - ``test=origin``
+   * - R5
+     - An accepted return waits for a result credit while the survivor slots
+       are blocked. A later bin start's clear reaches the tile first and the
+       return finds a cleared sample. A long wait also breaks the 511 window.
+     - high
+     - The return ready is registered and needs free result places in every
+       tile, so an accepted return waits only for a split. Places are now
+       four (S4) and the clear waits ``CLEAR_WAIT`` (S1).
+     - ``test=backpressure``, Murphi pipeline model
+   * - R6
+     - ``scan_en`` at 40% of 4 ns after ``scan_clk0`` is captured by
+       ``scan_clk1`` 1 ns later, with about -0.85 ns of setup in shift at
+       the top.
+     - high
+     - Shift budget of 0.3 ns for ``scan_en``, the rest for its tree. S3
+       moves its reference to ``scan_clk3``.
+     - sign-off ``slack``, top, shift mode
+   * - R7
+     - Five or six 24-bit compares per sample put 64 samples at 29,000 to
+       43,500 cells and the tile at 84 to 97 um, against 27,000 cells and
+       80 um.
+     - critical
+     - The region (48 to 64 samples) is chosen after the first synthesis to
+       come nearest 27,000 cells, and the outline, die and distances are
+       derived again from the measured area (section Floorplan).
+     - first synthesis cell count per unit, in the run records, and the
+       floorplan check
+   * - R8
+     - At 2.1 to 2.5 W/mm2, with one bump per rail per 5,000 um2, point feeds
+       give 3 to 8% of drop at the top against a 1.6% share.
+     - critical
+     - Split of 0.5% in the tile and 1.9% at the top, per-sample clock
+       gates, gated stage registers, wide M8 and M9 straps, bumps fed over
+       their pad areas, drop estimated at the first grid.
+     - sign-off ``ir`` at both levels in func and shift. Planned: a script
+       that adds the two levels' drops.
+   * - R9
+     - A ready that depends on the data of its cycle has 888.9 - 27 - 445 -
+       445 < 0 ps on the return link, and about 150 ps on the rasterizer
+       link.
+     - high
+     - Each port ready comes from a register. Mapping, credits and conflicts
+       sit after the port register.
+     - sign-off ``slack``, top, func mode
+   * - R10
+     - Top registers on the column OR output run a whole tile tree early,
+       with about 300 ps of skew into T0 and about 17,000 hold buffers at
+       the fast corner.
+     - high
+     - The top's registers are balanced to the tiles' internal latency from
+       the tile timing model. Tile insertion is aimed at 250 ps.
+     - sign-off ``clocks``, top. Planned: flat timing with hold at the fast
+       corner, and a skew and insertion check over the hierarchy.
+   * - R11
+     - ``surv_ready`` reaching the queue pop of column 0 in one cycle leaves
+       -38 to +23 ps over 360 to 390 um.
+     - medium
+     - Credits on the result path. ``surv*_ready`` only pops the survivor
+       slot queues.
+     - sign-off ``slack``, top, func mode, and ``test=backpressure``
+   * - S1
+     - A registered ready admits a second return pair before the first
+       pair's split lowers it. When both split, a return accepted one edge
+       before a bin start issues three edges after acceptance and settles at
+       the sixth edge after the bin start, while a clear held one extra cycle
+       arrives at the fifth.
+     - high
+     - Input queues with a stated issue timing, ``CLEAR_WAIT`` = 4 where 3
+       is needed, and rule 1 (section Ordering).
+     - Murphi pipeline model, ``test=backpressure``
+   * - S2
+     - A return lagging the full 511 tags reads N in its tile cycles after
+       its acceptance. Quads accepted after the return have moved N on, and
+       the return is extended 512 too low and settles the wrong primitive.
+     - high
+     - Extension at the top against N of issued quads, read through two
+       registers, so N holds only quads accepted before the return. This is
+       exact under rules 1 and 2.
+     - ``test=wrap`` at a lag of 511 with both rasterizer slots busy, Murphi
+       pipeline model
+   * - S3
+     - Timed from ``scan_clk0``, ``scan_en`` may change 0.3 ns after
+       column 0's edge in the last shift cycle, so columns 1 to 3 capture
+       functional data instead of shifting.
+     - high
+     - ``scan_en`` changes only after a ``scan_clk3`` edge and is
+       constrained from ``scan_clk3`` with 0.3 ns. The rule is part of the
+       chain description.
+     - sign-off ``slack``, top, shift mode. Planned: scan flush of the
+       sixteen chains.
+   * - S4
+     - With room for two results and a registered return ready, both slots
+       can bring a return for one tile at each of two edges before the ready
+       falls, and the tile's result queue overflows.
+     - high
+     - The ready needs four free places in every tile and four free order
+       queue entries, counting returns still in the input queue.
+     - Murphi pipeline model (three places overflow), ``test=backpressure``
+   * - S5
+     - The spread workload keeps each tile a quarter busy, so IR is not
+       checked at a tile's worst power.
+     - high
+     - A hot-column run, whose activity is used for IR beside the spread
+       workload.
+     - ``test=hotcolumn``, sign-off ``ir`` in func mode
+   * - S6
+     - A state packet falls between two quads of primitive 40. The first,
+       under LEQUAL, makes a sample CONTESTED, and the second reaches the
+       same tile under LESS, so C = 40. The first quad's return is not older
+       than C and is settled under LESS, as in R1.
+     - medium
+     - Open. Proposed: a rule for the sender that the depth function
+       changes only between primitives, or a return whose tag equals C
+       settles undirected. A draw stream does not change state within a
+       primitive, but the interface allows it.
+     - Planned: a case in ``test=funcchange`` if the second fix is taken
+   * - S7
+     - Tile 0 holds CONTESTED(100) under LEQUAL. A return pair for tile 0
+       at edge r delays the return of 100 to r + 2. A state packet (LESS) at
+       r and a quad of primitive 612 for tile 0 at r + 1 also issue by
+       r + 2, which rules 2 and 4 allow, so C = 612 is 512 ahead and the
+       return settles under LESS.
+     - high
+     - Open. Proposed: judge a return against the function state of the
+       quads issued two edges before its issue edge, which were all accepted
+       before the return, or extend rule 2 to the two edges after a return's
+       acceptance.
+     - Planned: a case in ``test=funcchange``, and the Murphi pipeline model
+       with tag jumps
+   * - S8
+     - Rule 5 allows a quad with no return. Primitive 5 leaves a sample
+       PENDING(5) and sends no return. 1,024 primitives later, tag 5 returns
+       for a quad that does not cover that lane, its depth there settles
+       PENDING(5) to a wrong value, and a later visible quad is killed.
+     - high
+     - Open. Proposed: rule 5 to ask for exactly one return for each quad
+       accepted in the bin. A return has no room for a coverage mask, so the
+       block cannot guard against it.
+     - Planned: a Murphi message model case with a missing return, and a
+       return for each quad in all testbench runs
+   * - S9
+     - The merge restarts the sequence number when the bin number changes.
+       After 256 empty bins two returns carry the same bin number, and the
+       second continues the old sequence instead of starting at 0.
+     - low
+     - Each order queue entry carries a first-of-bin bit, set on the first
+       return accepted after a bin start (section Top).
+     - Planned: a case in ``test=origin`` with 256 empty bins between two
+       returns
+
+The reviewers also checked and found sound the throughput of two quads and
+two returns per cycle, the survivor latency (edge 10 against 11), the chain
+crossings from phase c to c + 1 at the tile lockup latches, the ``scan_in``
+and ``scan_out`` shift budgets, the tile pin count (about 275 pins in about
+26 um of edge), the spine tracks (about 700 wires against about 1,370), the
+sample loop (about 675 ps) and the crossbar stage (about 670 ps). A missing
+lockup latch on a crossing from phase c to c + 1 still passes timing, so only
+the flush of the sixteen chains with staggered clocks catches it.
