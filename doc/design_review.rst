@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it step by step, recomputed its budgets and reported only faults they could
 show, each with its failing case (R1 to R11). A second reading of the plan
-found S1 to S5, and writing the specification found S6 to S9. Sections named
+found S1 to S5, and writing the specification found S6 to S9. P1 came from the
+first synthesis and changed the architecture, so it is listed with its
+failing case like the others. Sections named
 below are those of the specification unless the interface specification is
 named.
 
@@ -164,11 +166,9 @@ named.
        same tile under LESS, so C = 40. The first quad's return is not older
        than C and is settled under LESS, as in R1.
      - medium
-     - Open. Proposed: a rule for the sender that the depth function
-       changes only between primitives, or a return whose tag equals C
-       settles undirected. A draw stream does not change state within a
-       primitive, but the interface allows it.
-     - Planned: a case in ``test=funcchange`` if the second fix is taken
+     - Rule 6 of the interface specification: state packets come only
+       between primitives, as a draw stream sends them.
+     - Sender rule kept by every testbench run
    * - S7
      - Tile 0 holds CONTESTED(100) under LEQUAL. A return pair for tile 0
        at edge r delays the return of 100 to r + 2. A state packet (LESS) at
@@ -176,23 +176,20 @@ named.
        r + 2, which rules 2 and 4 allow, so C = 612 is 512 ahead and the
        return settles under LESS.
      - high
-     - Open. Proposed: judge a return against the function state of the
-       quads issued two edges before its issue edge, which were all accepted
-       before the return, or extend rule 2 to the two edges after a return's
-       acceptance.
-     - Planned: a case in ``test=funcchange``, and the Murphi pipeline model
-       with tag jumps
+     - Rule 2 now spans the two edges after a return's acceptance, so C
+       is at most 511 ahead of any return it is compared with.
+     - ``test=wrap`` (lag of 511 with both slots busy), Murphi pipeline
+       model
    * - S8
      - Rule 5 allows a quad with no return. Primitive 5 leaves a sample
        PENDING(5) and sends no return. 1,024 primitives later, tag 5 returns
        for a quad that does not cover that lane, its depth there settles
        PENDING(5) to a wrong value, and a later visible quad is killed.
      - high
-     - Open. Proposed: rule 5 to ask for exactly one return for each quad
-       accepted in the bin. A return has no room for a coverage mask, so the
-       block cannot guard against it.
-     - Planned: a Murphi message model case with a missing return, and a
-       return for each quad in all testbench runs
+     - Rule 5 now asks for exactly one return for each quad accepted in
+       the bin. A return has no room for a coverage mask, so the block
+       cannot guard against it.
+     - Every testbench run sends one return for each quad
    * - S9
      - The merge restarts the sequence number when the bin number changes.
        After 256 empty bins two returns carry the same bin number, and the
@@ -202,6 +199,18 @@ named.
        return accepted after a bin start (section Top).
      - Planned: a case in ``test=origin`` with 256 empty bins between two
        returns
+   * - P1
+     - The plan gives every sample its own compare and update. The first
+       synthesis of a 64-sample array came to 47,000 cells (723 a sample)
+       with 1 ps of loop slack, and 35,000 at 48 samples, so no allowed
+       region comes near 27,000 cells per tile.
+     - critical
+     - Each bank reads its quad and return samples through one-hot read
+       ports and runs one compare and update: 17,400 cells for 64 samples,
+       with about 100 ps more loop slack. The read multiplexer enters the
+       loop, and the one-hot select from the T1 register keeps the decode
+       out of it.
+     - First synthesis record in runs/, every testbench run, placed timing
 
 The reviewers also checked and found sound the throughput of two quads and
 two returns per cycle, the survivor latency (edge 10 against 11), the chain

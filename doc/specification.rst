@@ -211,9 +211,18 @@ Tile
 The tile takes one quad (or clear) and one return in each cycle and has no
 ready. Its quad index is q = row * ``QUAD_COLS`` + col, and the four samples
 of a quad go to four banks by their pixel parity, so bank i holds lane i of
-all quads. Each sample has its compare and update logic beside its flops. This
-is where most of the tile's cells go, and it is what lets the sample loop
-close at speed.
+all quads. Each bank reads the quad's sample and the return's sample through
+two one-hot read ports, runs the compare and update once, and writes the
+results back on a quad bus and a return bus. The samples themselves are flops
+and write multiplexers.
+
+The plan gave every sample its own compare and update logic, with no read
+multiplexer. The first synthesis of that form came to 723 cells a sample,
+47,000 for 64 samples, and its loop met 888.9 ps by 1 ps. Even at 48 samples
+the tile would be near 38,000 cells against the planned 27,000. The shared form
+is 174 cells a sample and met the loop with over 100 ps more slack, so the tile
+comes to about 23,000 cells at 64 samples, the nearest of the allowed regions
+to 27,000 (finding P1 of the review table).
 
 Pipeline
 ~~~~~~~~
@@ -298,19 +307,18 @@ Broadcast and select
 
 T1 turns the quad's index and coverage into a 16-bit one-hot select for each
 bank (the bit of quad q in bank i is set when lane i is covered), and the
-return's index into the same select for all four banks. The operands, range a
-and b of lane i or the returned depth of lane i, are broadcast to the 16
-samples of bank i, and only the selected sample acts on them. There is no read
-multiplexer, so no address decode or 16-to-1 select sits inside a sample's
-loop. The bound mode is also applied in T1, and a sample gets a and b ready to
-compare.
+return's index into the same select for all four banks. The selects drive
+bank i's two read ports and the write enables of its samples, so the one-hot
+register replaces any address decode inside the loop. The bound mode is also
+applied in T1, and the bank gets a and b ready to compare.
 
 Per-sample clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The 60 flops of a sample sit behind one clock gate (``hsr_clock_gate``, an
-ICGx1). Its enable is the quad select of the sample's lane, the return select,
-the clear or the reset, and its test enable is ``scan_en``. At most four of
+The interval and state flops of a sample (50 bits) sit behind one clock gate
+(``hsr_clock_gate``, an ICGx1) whose enable is a write from the quad bus or the
+return bus, the clear or the reset. The tag (10 bits) has a gate of its own,
+because a return never writes it. Each gate's test enable is ``scan_en``. At most four of
 the 64 samples take a quad and four a return in a cycle, so at full load the
 sample flops see a clock edge in about one cycle in eight. This keeps the
 flops' share of tile power down, which the IR budget needs (finding R8). The
@@ -321,11 +329,12 @@ The sample loop
 ~~~~~~~~~~~~~~~
 
 A quad that touches a sample updated at the previous edge must see that
-update, so the sample's flops feed their own next state. The compares read
-zmin and zmax from the sample's flops and the operands from the T1 register,
-and the outcome goes straight back into the flops. The loop holds six 24-bit
-compares side by side (a and b against zmin and zmax, and the returned depth
-against both), the outcome select and the state multiplexer.
+update, so the sample's flops feed their own next state. The bank's read port
+takes zmin and zmax from the selected sample's flops, the compares take the
+operands from the T1 register, and the outcome goes back into the flops on the
+write bus. The loop holds the 16-to-1 one-hot read, six 24-bit compares side by
+side (a and b against zmin and zmax, and the returned depth against both), the
+outcome select and the write multiplexer.
 
 When a return and a quad select one sample in one cycle, the return is applied
 first and the quad is tested against its result. The result of a return is
@@ -334,8 +343,9 @@ the interval's ends are already in the loop, and those of a and b against z do
 not depend on the sample, so they are made once per bank in T1. The quad is
 thus tested against the current state and against the return's outcome in
 parallel, and the return's outcome selects. The loop does not grow into two
-compares in series. The design review estimated it at about 675 ps against
-about 820 ps available (888.9 ps less 27 ps of uncertainty and 5% derate).
+compares in series. In the first synthesis of a 64-sample array the loop had
+about 100 ps of slack left at 888.9 ps with 27 ps of uncertainty and 5%
+derate, where the per-sample form had 1 ps.
 
 Top
 ---
