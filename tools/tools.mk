@@ -1,0 +1,121 @@
+# Tool commands, synthesis and equivalence, included by the Makefile
+
+BUILD ?= build
+
+.PHONY: synth-tile synth-top equiv-tile
+synth-tile: $(BUILD)/hsr_tile/synth/hsr_tile.v
+synth-top: $(BUILD)/hsr_top/synth/hsr_top.v
+equiv-tile: $(BUILD)/hsr_tile/equiv/passed
+
+# Tools
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+TOOL_THREADS ?= 4
+
+# Slow-corner libraries of every threshold voltage
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS ?= $(foreach vt,RVT LVT SLVT, \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Sources, package first
+TILE_RTL ?= $(addprefix rtl/,hsr_pkg.sv hsr_clock_gate.sv hsr_sample.sv hsr_bank.sv \
+	hsr_quad_stage.sv hsr_ret_stage.sv hsr_gather.sv hsr_surv_queue.sv hsr_tile.sv)
+TOP_RTL ?= $(TILE_RTL) $(addprefix rtl/,hsr_clock_or.sv hsr_reset_sync.sv hsr_intake.sv hsr_ret_intake.sv \
+	hsr_quad_xbar.sv hsr_ret_xbar.sv hsr_merge.sv hsr_top.sv)
+
+# Content stamps
+# $(call content_stamp,FILE,INPUTS,WORDS) writes the md5 sums of INPUTS and the
+# WORDS into FILE, and touches FILE only when they differ from its last
+# content, so that a stage is redone when its inputs change and not when
+# their dates do. A stamp rule depends on FORCE and runs every time.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(2) && echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+comma := ,
+space := $() $()
+
+# Synthesis
+# $(call synthesis,LEVEL,RTL,RESET,BLACKBOXES) defines the netlist
+# $(BUILD)/LEVEL/synth/LEVEL.v and its reports.
+define synthesis
+$$(BUILD)/$(1)/synth/inputs.md5: FORCE
+	$$(call content_stamp,$$@,$(2) constraints/$(1).sdc tools/synth.tcl $$(SS_LIBS),$$(shell $$(SYNTH) --version) $(3) $(4))
+
+$$(BUILD)/$(1)/synth/$(1).v: $$(BUILD)/$(1)/synth/inputs.md5
+	rm -rf $$(@D)/stages
+	@echo "synthesis of $(1), log in $$(@D)/synth.log"
+	@SYNTH_TOP=$(1) SYNTH_RESET=$(3) SYNTH_BLACKBOX='$(4)' SYNTH_RTL='$(2)' \
+	SYNTH_SDC=constraints/$(1).sdc SYNTH_LIBS='$$(SS_LIBS)' SYNTH_OUT=$$(@D) \
+	SYNTH_THREADS=$$(TOOL_THREADS) $$(SYNTH) tools/synth.tcl > $$(@D)/synth.log 2>&1 \
+		|| { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $$(@D)/synth.log || true
+	@cat $$(@D)/units.rpt $$(@D)/vt.rpt
+endef
+
+$(eval $(call synthesis,hsr_tile,$(TILE_RTL),rst,))
+$(eval $(call synthesis,hsr_top,$(TOP_RTL),rst_n,hsr_tile))
+
+# Equivalence of a tile netlist with its RTL
+# The checker refuses a path through a symbolic link and inputs in its
+# working folder, so it runs in the real folder with its inputs in in/. The
+# scan outputs are tied low in the RTL and driven by the chains in a scanned
+# netlist, so they leave both sides, and scan enable is held at 0.
+EQUIV_NETLIST ?= $(BUILD)/hsr_tile/synth/hsr_tile.v
+EQUIV_BUDGET_S ?= 7200
+
+# Takes scan_out off the header, keeps its drivers on a wire, and drops the
+# tap and filler cells of a placed netlist, which have no function.
+strip_scan_out = s{(module\s+hsr_tile\s*\()(.*?)(\)\s*;)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); \
+	$$p =~ s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$h$$p$$t"}se; \
+	s/^(\s*)output(\s*\[\d+:0\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m; \
+	s/^\s*(?:TAPCELL|FILLER|DECAP)\w*\s+[^;]*;\n//mg
+
+$(BUILD)/hsr_tile/equiv/inputs.md5: FORCE
+	$(call content_stamp,$@,$(EQUIV_NETLIST) $(TILE_RTL) $(SS_LIBS) tools/tools.mk,$(shell $(EQUIV) --version) $(EQUIV_BUDGET_S))
+
+$(BUILD)/hsr_tile/equiv/passed: $(BUILD)/hsr_tile/equiv/inputs.md5
+	rm -f $@
+	rm -rf $(@D)/in
+	mkdir -p $(@D)/in
+	@echo "equivalence of $(EQUIV_NETLIST) with the RTL, log in $(@D)/run.log"
+	$(SYNTH) ref --top hsr_tile $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+		--findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(TILE_RTL) > $(@D)/ref.log 2>&1 \
+		|| { cat $(@D)/ref.log; exit 1; }
+	@grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(@D)/in/ref.findings || true
+	perl -0777 -pe '$(strip_scan_out)' $(EQUIV_NETLIST) > $(@D)/in/net.v
+	! grep -q 'output.* scan_out' $(@D)/in/net.v
+	if [ -d $(BUILD)/hsr_tile/synth/stages ]; then cp -r $(BUILD)/hsr_tile/synth/stages $(@D)/in/stages; fi
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'hsr_tile'"; \
+	  echo "verilog_design2_top: 'hsr_tile'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS),'$(abspath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  if [ -d $(@D)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; \
+	} > $(@D)/job.yaml
+	@cd "$$(realpath $(@D))"; status=0; $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
+		tail -3 run.log; \
+		if [ $$status -ne 0 ]; then echo "equivalence failed with exit $$status"; exit 1; fi
+	touch $@
+
