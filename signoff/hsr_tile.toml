@@ -1,0 +1,72 @@
+# Reconciler tile, as built
+include = "signoff/hsr_tile.limits.toml"
+design = "designs/hsr_tile.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/hsr_tile/synth/hsr_tile.v"
+
+# Modes
+# Setup binds at SS and hold at FF. TT gives the typical figures.
+[[mode]]
+name = "func"
+sdc = ["constraints/hsr_tile.sdc"]
+corners = ["SS", "TT", "FF"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsr_tile.sdc"]
+corners = ["SS", "FF"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hsr_tile.sdc"]
+corners = ["SS", "FF"]
+
+# Port budgets of the tile
+# Every functional port meets a register in the spine beside the tile.
+[[timing.port]]
+name = ["quad_*", "ret_*", "res_*", "rst"]
+modes = ["func", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Scan enable in shift: launched 1 ns before the next edge of column 0, of
+# which 0.6 ns are spent outside the tile
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Scan ports carry data only while shifting. In the other modes they get a
+# nominal 10% of the period outside, only so that the chain ends stay timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains with their lockup latches are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "each of the eight chains ends in a lockup latch (DLLx1) that holds its last bit for the next column's later shift phase"
