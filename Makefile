@@ -1,0 +1,172 @@
+# Reconciler build: synthesis, placement and block views of the tile and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+NUM_THREADS ?= 4
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+-include tools/tools.mk
+-include models/model.mk
+
+# Floorplan
+PLACE_SITE ?= asap7sc7p5t
+TAP_CELL ?= TAPCELL_ASAP7_75t_R
+TIE_LOW_CELL ?= TIELOx1_ASAP7_75t_R
+LOCKUP_LATCH_CELL ?= DLLx1_ASAP7_75t_R
+TILE_UTILIZATION ?= 0.58
+TILE_MAX_LAYER ?= M6
+TOP_MAX_LAYER ?= M7
+MIN_ROUTING_LAYER ?= M2
+CHANNEL_WIDTH ?= 4.32
+SPINE_HEIGHT ?= 40
+END_WIDTH ?= 20
+
+# Placement
+PLACE_DENSITY ?= 0.65
+
+TILE := $(BUILD)/hsr_tile
+TOP := $(BUILD)/hsr_top
+TILE_NETLIST ?= $(TILE)/synth/hsr_tile.v
+TOP_NETLIST ?= $(TOP)/synth/hsr_top.v
+TILE_SDC ?= constraints/hsr_tile.sdc
+TOP_SDC ?= constraints/hsr_top.sdc
+TILE_VIEWS := $(TILE)/abstract/hsr_tile.lef $(TILE)/abstract/hsr_tile_ss.lib $(TILE)/abstract/hsr_tile_ff.lib
+TOP_VIEWS := $(TOP)/abstract/hsr_top.lef $(TOP)/abstract/hsr_top_ss.lib $(TOP)/abstract/hsr_top_ff.lib
+
+COMMON_SCRIPTS := flow/common.tcl
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=$(PLACE_SITE) \
+	TAP_CELL=$(TAP_CELL) TIE_LOW_CELL=$(TIE_LOW_CELL) LOCKUP_LATCH_CELL=$(LOCKUP_LATCH_CELL) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	PLACE_DENSITY=$(PLACE_DENSITY)
+TILE_ENV = $(STAGE_ENV) DESIGN=hsr_tile SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NETLIST) \
+	RESULTS_DIR=$(TILE)/pnr REPORTS_DIR=$(TILE)/reports \
+	CORE_UTILIZATION=$(TILE_UTILIZATION) MAX_ROUTING_LAYER=$(TILE_MAX_LAYER)
+TOP_ENV = $(STAGE_ENV) DESIGN=hsr_top SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
+	RESULTS_DIR=$(TOP)/pnr REPORTS_DIR=$(TOP)/reports MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
+	CHANNEL_WIDTH=$(CHANNEL_WIDTH) SPINE_HEIGHT=$(SPINE_HEIGHT) END_WIDTH=$(END_WIDTH) \
+	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) MACRO_LIBS_SS=$(word 2,$(TILE_VIEWS)) MACRO_LIBS_FF=$(word 3,$(TILE_VIEWS))
+
+.PHONY: floorplan-tile scan-tile pdn-tile gpl-tile place-tile abstract-tile
+.PHONY: floorplan-top scan-top pdn-top gpl-top place-top abstract-top
+.PHONY: ci-flow check-floorplan picture-tile picture-top clean FORCE
+FORCE:
+
+floorplan-tile: $(TILE)/pnr/1_floorplan.odb
+scan-tile: $(TILE)/pnr/2_scan.odb
+pdn-tile: $(TILE)/pnr/3_pdn.odb
+gpl-tile: $(TILE)/pnr/4_gpl.odb
+place-tile: $(TILE)/pnr/5_place.odb
+abstract-tile: $(TILE_VIEWS)
+
+floorplan-top: $(TOP)/pnr/1_floorplan.odb
+scan-top: $(TOP)/pnr/2_scan.odb
+pdn-top: $(TOP)/pnr/3_pdn.odb
+gpl-top: $(TOP)/pnr/4_gpl.odb
+place-top: $(TOP)/pnr/5_place.odb
+abstract-top: $(TOP_VIEWS)
+
+# Content stamps
+# A stage runs again when the content of its inputs or its settings
+# change, not their dates. Each stage's .md5 file is rewritten only then,
+# and the stage's output depends on it alone.
+define stamp
+$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call run,level folder,environment,script,log name)
+define run
+	@mkdir -p $(1)/logs
+	@echo "$(notdir $(1)) $(4)"
+	@start=$$SECONDS; \
+	$(2) NUM_THREADS=$(NUM_THREADS) $(PNR) -threads $(NUM_THREADS) -no_init -exit $(3) 2>&1 | tee $(1)/logs/$(4).log; \
+	echo "$(4): $$((SECONDS - start)) s" | tee -a $(1)/logs/$(4).log
+endef
+
+# Tile stages
+$(eval $(call stamp,$(TILE)/pnr/1_floorplan,$(TILE_NETLIST) $(TILE_SDC) $(COMMON_SCRIPTS) flow/tile_floorplan.tcl,$(TILE_ENV)))
+$(TILE)/pnr/1_floorplan.odb: $(TILE)/pnr/1_floorplan.md5
+	$(call run,$(TILE),$(TILE_ENV),flow/tile_floorplan.tcl,1_floorplan)
+
+$(eval $(call stamp,$(TILE)/pnr/2_scan,$(TILE)/pnr/1_floorplan.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/scan_swap.tcl,$(TILE_ENV)))
+$(TILE)/pnr/2_scan.odb: $(TILE)/pnr/2_scan.md5
+	$(call run,$(TILE),$(TILE_ENV),flow/scan_swap.tcl,2_scan)
+
+$(eval $(call stamp,$(TILE)/pnr/3_pdn,$(TILE)/pnr/2_scan.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/tile_pdn.tcl,$(TILE_ENV)))
+$(TILE)/pnr/3_pdn.odb: $(TILE)/pnr/3_pdn.md5
+	$(call run,$(TILE),$(TILE_ENV),flow/tile_pdn.tcl,3_pdn)
+
+$(eval $(call stamp,$(TILE)/pnr/4_gpl,$(TILE)/pnr/3_pdn.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TILE_ENV)))
+$(TILE)/pnr/4_gpl.odb: $(TILE)/pnr/4_gpl.md5
+	$(call run,$(TILE),$(TILE_ENV) PLACE_STEP=global,flow/place.tcl,4_gpl)
+
+$(eval $(call stamp,$(TILE)/pnr/5_place,$(TILE)/pnr/4_gpl.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TILE_ENV)))
+$(TILE)/pnr/5_place.odb: $(TILE)/pnr/5_place.md5
+	$(call run,$(TILE),$(TILE_ENV) PLACE_STEP=detailed,flow/place.tcl,5_place)
+
+# Block views of the placed tile, one corner a session
+$(eval $(call stamp,$(TILE)/abstract/views,$(TILE)/pnr/5_place.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/abstract.tcl,$(TILE_ENV)))
+$(TILE)/abstract/hsr_tile.lef $(TILE)/abstract/hsr_tile_ss.lib &: $(TILE)/abstract/views.md5
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=ss VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,6_abstract_ss)
+$(TILE)/abstract/hsr_tile_ff.lib: $(TILE)/abstract/views.md5
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=ff VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,6_abstract_ff)
+
+# Top stages
+$(eval $(call stamp,$(TOP)/pnr/1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/top_floorplan.tcl,$(TOP_ENV)))
+$(TOP)/pnr/1_floorplan.odb: $(TOP)/pnr/1_floorplan.md5
+	$(call run,$(TOP),$(TOP_ENV),flow/top_floorplan.tcl,1_floorplan)
+
+$(eval $(call stamp,$(TOP)/pnr/2_scan,$(TOP)/pnr/1_floorplan.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/scan_swap.tcl,$(TOP_ENV)))
+$(TOP)/pnr/2_scan.odb: $(TOP)/pnr/2_scan.md5
+	$(call run,$(TOP),$(TOP_ENV),flow/scan_swap.tcl,2_scan)
+
+$(eval $(call stamp,$(TOP)/pnr/3_pdn,$(TOP)/pnr/2_scan.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/top_pdn.tcl,$(TOP_ENV)))
+$(TOP)/pnr/3_pdn.odb: $(TOP)/pnr/3_pdn.md5
+	$(call run,$(TOP),$(TOP_ENV),flow/top_pdn.tcl,3_pdn)
+
+$(eval $(call stamp,$(TOP)/pnr/4_gpl,$(TOP)/pnr/3_pdn.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
+$(TOP)/pnr/4_gpl.odb: $(TOP)/pnr/4_gpl.md5
+	$(call run,$(TOP),$(TOP_ENV) PLACE_STEP=global,flow/place.tcl,4_gpl)
+
+$(eval $(call stamp,$(TOP)/pnr/5_place,$(TOP)/pnr/4_gpl.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
+$(TOP)/pnr/5_place.odb: $(TOP)/pnr/5_place.md5
+	$(call run,$(TOP),$(TOP_ENV) PLACE_STEP=detailed,flow/place.tcl,5_place)
+
+# Block views of the placed top, for the parent that holds it
+$(eval $(call stamp,$(TOP)/abstract/views,$(TOP)/pnr/5_place.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/abstract.tcl,$(TOP_ENV)))
+$(TOP)/abstract/hsr_top.lef $(TOP)/abstract/hsr_top_ss.lib &: $(TOP)/abstract/views.md5
+	$(call run,$(TOP),$(TOP_ENV) CORNERS=ss VIEWS_DIR=$(TOP)/abstract,flow/abstract.tcl,6_abstract_ss)
+$(TOP)/abstract/hsr_top_ff.lib: $(TOP)/abstract/views.md5
+	$(call run,$(TOP),$(TOP_ENV) CORNERS=ff VIEWS_DIR=$(TOP)/abstract,flow/abstract.tcl,6_abstract_ff)
+
+# Continuous integration
+# The tile through global placement, whose checks fail the run, then the
+# equivalence of the placed netlist with the RTL.
+ci-flow: gpl-tile
+	$(MAKE) equiv-tile EQUIV_NETLIST=$(TILE)/pnr/4_gpl.v
+
+# Floorplan and scan targets, on both levels' placed databases
+check-floorplan: $(TILE)/pnr/5_place.odb $(TOP)/pnr/5_place.odb
+	@mkdir -p $(BUILD)/checks
+	$(STAGE_ENV) NUM_THREADS=$(NUM_THREADS) TILE_DIR=$(TILE)/pnr TOP_DIR=$(TOP)/pnr TILE_UTILIZATION=$(TILE_UTILIZATION) \
+	TILE_MAX_LAYER=$(TILE_MAX_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
+	$(PNR) -threads $(NUM_THREADS) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/checks/floorplan.log
+
+# Pictures of the placed levels
+picture-tile: $(TILE)/pnr/5_place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TILE)/pnr/5_place.def \
+	IMAGE=$(TILE)/reports/5_place.png $(OPENROAD) -no_init -exit flow/picture.tcl
+
+picture-top: $(TOP)/pnr/5_place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP)/pnr/5_place.def \
+	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) IMAGE=$(TOP)/reports/5_place.png $(OPENROAD) -no_init -exit flow/picture.tcl
+
+clean:
+	rm -rf $(TILE) $(TOP) $(BUILD)/checks

@@ -1,0 +1,36 @@
+# Tile power grid: M1 and M2 rails, M5 and M6 straps, pins on M6
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint 2_scan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Strap pitch
+# The tile's share of the drop is 0.5% of the rail, fed at its M6 pins.
+# At 2 W/mm2 and 0.63 V the tile draws 3.2 uA/um2. A strap that feeds a
+# strip of width p with distributed current drops J p r L^2 / 8 over the
+# span L between its own feeds. With both nets at a pitch of 8.64 um:
+#   M5 straps of 0.12 um (3.9 ohm/um) between M6 straps: 1.0 mV
+#   M1 and M2 rails in parallel (28 ohm/um) between M5 straps: 0.4 mV
+#   one V2 to V4 stack (46 ohm) at each rail crossing, 15 uA: 0.7 mV
+# That is 2.1 mV, 0.34% of 0.63 V, which leaves room for hot spots above
+# the average density. The pitch is 180 M5 and 135 M6 tracks, and the
+# straps take about 4% of those tracks.
+set pitch 8.64
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $pitch -offset [expr {$pitch / 4}] \
+    -spacing [expr {$pitch / 2 - 0.12}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $pitch -offset [expr {$pitch / 4}] \
+    -spacing [expr {$pitch / 2 - 0.288}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+pdngen
+
+write_db $results/3_pdn.odb
