@@ -1,0 +1,89 @@
+// Quad crossbar registers of one column, beside tiles COLUMN and COLUMN + 4
+module hsr_quad_xbar
+  import hsr_pkg::*;
+#(
+  parameter int COLUMN = 0
+) (
+  input  logic clk,
+  input  logic scan_en,
+
+  input  logic [1:0] issue_valid,
+  input  logic [1:0] issue_clear,
+  input  logic [1:0][2:0] issue_tile,
+  input  logic [1:0][3:0] issue_index,
+  input  logic [1:0][3:0] issue_mask,
+  input  logic [1:0][TAG_W-1:0] issue_tag,
+  input  logic [1:0][4*DEPTH_W-1:0] issue_depth,
+  input  logic [2:0] issue_func,
+  input  logic [1:0] issue_bound,
+
+  // [0] drives the upper tile, [1] the lower one
+  output logic [1:0] quad_valid,
+  output logic [1:0] quad_clear,
+  output logic [1:0][3:0] quad_index,
+  output logic [1:0][3:0] quad_mask,
+  output logic [1:0][TAG_W-1:0] quad_tag,
+  output logic [1:0][2:0] quad_func,
+  output logic [1:0][1:0] quad_bound,
+  output logic [1:0][4*DEPTH_W-1:0] quad_depth
+);
+
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    localparam logic [2:0] TILE = 3'(4 * row + COLUMN);
+
+    // A clear is for every tile. When both buses name this tile, the intake
+    // has split the pair and bus 0 goes first.
+    logic [1:0] hit;
+    logic gated_clk;
+    logic valid;
+    logic clear;
+    logic [3:0] index;
+    logic [3:0] mask;
+    logic [TAG_W-1:0] tag;
+    logic [2:0] func;
+    logic [1:0] bound;
+    logic [4*DEPTH_W-1:0] depth;
+
+    assign hit[0] = issue_valid[0] && (issue_clear[0] || issue_tile[0] == TILE);
+    assign hit[1] = issue_valid[1] && (issue_clear[1] || issue_tile[1] == TILE);
+
+    hsr_clock_gate u_gate (
+      .clk(clk),
+      .enable(|hit),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      valid <= |hit;
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (hit[0]) begin
+        clear <= issue_clear[0];
+        index <= issue_index[0];
+        mask <= issue_mask[0];
+        tag <= issue_tag[0];
+        depth <= issue_depth[0];
+      end else begin
+        clear <= issue_clear[1];
+        index <= issue_index[1];
+        mask <= issue_mask[1];
+        tag <= issue_tag[1];
+        depth <= issue_depth[1];
+      end
+      func <= issue_func;
+      bound <= issue_bound;
+    end
+
+    assign quad_valid[row] = valid;
+    assign quad_clear[row] = clear;
+    assign quad_index[row] = index;
+    assign quad_mask[row] = mask;
+    assign quad_tag[row] = tag;
+    assign quad_func[row] = func;
+    assign quad_bound[row] = bound;
+    assign quad_depth[row] = depth;
+  end
+
+endmodule
