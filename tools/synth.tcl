@@ -138,7 +138,14 @@ dict for {flavour count} $flavours {
 }
 close $table
 
-# Stop on a netlist over the SLVT limit
+# Stop on a netlist over the SLVT limit, or on reports that disagree
+set counted 0
+dict for {flavour count} $flavours {
+    incr counted $count
+}
+if {$total == 0 || $counted != $total} {
+    error "the cell reports disagree: $counted cells by threshold voltage, $total by unit"
+}
 set slvt_limit [expr {[info exists ::env(SYNTH_SLVT_MAX)] ? $::env(SYNTH_SLVT_MAX) : 32.0}]
 set slvt_share [expr {100.0 * [dict get $flavours SLVT] / $total}]
 if {$slvt_share > $slvt_limit} {
