@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS in ``func`` mode with
+5% derates and the 27 ps and 8 ps uncertainties. Before the clock tree it uses
+ideal clocks, so hold figures there mean little. A record of each run is in
+the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-per-sample
+     - 12b3bd8 (per-sample bank, not committed)
+     - 64-sample array
+     - synthesis
+     - 1 (estimate)
+     -
+     -
+     -
+     -
+     - 5,040
+     - ``first_synthesis.rst``
+   * - synth-shared
+     - 12b3bd8
+     - 64-sample array
+     - synthesis
+     - 1 to 6 (estimate)
+     -
+     -
+     -
+     -
+     - 2,496
+     - ``first_synthesis.rst``
+   * - fences-kept
+     - before 4a0b67e
+     - hsr_tile
+     - global route estimate
+     - -159
+     -
+     -
+     - 24,312
+     -
+     -
+     - ``first_placement.rst``
+   * - place-2296783
+     - 2296783
+     - hsr_tile
+     - detailed placement
+     - +53.6
+     - 0
+     - -1.4
+     - 0 (estimate)
+     -
+     - 3,630 (with taps)
+     - ``first_placement.rst``
+   * - place-2296783
+     - 2296783
+     - hsr_top
+     - detailed placement
+     - +8.7
+     - 0
+     - -0.8
+     - 10 tracks (estimate)
+     -
+     - 2,932 (with taps)
+     - ``first_placement.rst``
