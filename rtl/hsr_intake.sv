@@ -35,15 +35,12 @@ module hsr_intake
 
   localparam int WAIT_W = $clog2(CLEAR_WAIT + 1);
 
-  // One queued item: the packet without its screen position, which is
-  // replaced by the mapping
+  // One queued item. The place {in_bin, tile, index} of a quad stands where
+  // the packet has its screen position, and a state packet keeps its
+  // function and bound mode in the low bits of the tag, which it does not use.
   typedef struct packed {
     logic [1:0] kind;
-    logic [2:0] func;
-    logic [1:0] bound;
-    logic in_bin;
-    logic [2:0] tile;
-    logic [3:0] index;
+    logic [7:0] place;
     logic [TAG_W-1:0] tag;
     logic [3:0] mask;
     logic [4*DEPTH_W-1:0] depth;
@@ -111,14 +108,13 @@ module hsr_intake
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      logic [7:0] placed;
-
-      placed = (s == 1 && slot0_bin) ? place_after_bin : place_with_origin[s];
       arriving[s].kind = rast_data[s][127:126];
-      arriving[s].func = rast_data[s][125:123];
-      arriving[s].bound = rast_data[s][122:121];
-      {arriving[s].in_bin, arriving[s].tile, arriving[s].index} = placed;
-      arriving[s].tag = rast_data[s][109:100];
+      arriving[s].place = (s == 1 && slot0_bin) ? place_after_bin : place_with_origin[s];
+      if (arriving[s].kind == KIND_STATE) begin
+        arriving[s].tag = {5'b00000, rast_data[s][125:121]};
+      end else begin
+        arriving[s].tag = rast_data[s][109:100];
+      end
       arriving[s].mask = rast_data[s][99:96];
       arriving[s].depth = rast_data[s][95:0];
     end
@@ -128,9 +124,18 @@ module hsr_intake
   logic [1:0][1:0] held;
   item_t [1:0] head;
   logic [1:0] occupied;
+  logic [1:0] in_bin;
+  logic [1:0][2:0] tile;
+  logic [1:0][3:0] index;
 
   assign occupied[0] = |held[0];
   assign occupied[1] = |held[1];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      {in_bin[s], tile[s], index[s]} = head[s].place;
+    end
+  end
 
   // Issue of the head
   logic [2:0] func;
@@ -147,9 +152,9 @@ module hsr_intake
   assign wait_done = clear_wait == WAIT_W'(CLEAR_WAIT);
   assign same_tile = head[0].kind == KIND_QUAD
                   && head[1].kind == KIND_QUAD
-                  && head[0].in_bin
-                  && head[1].in_bin
-                  && head[0].tile == head[1].tile;
+                  && in_bin[0]
+                  && in_bin[1]
+                  && tile[0] == tile[1];
 
   // Slot 1 follows a state packet or a bin start one edge later, so that it
   // is stamped with what slot 0 sets, and two quads for one tile split too.
@@ -177,10 +182,10 @@ module hsr_intake
   // Issue buses
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      issue_valid[s] = offer[s] && ((head[s].kind == KIND_QUAD && head[s].in_bin) || head[s].kind == KIND_BIN);
+      issue_valid[s] = offer[s] && ((head[s].kind == KIND_QUAD && in_bin[s]) || head[s].kind == KIND_BIN);
       issue_clear[s] = head[s].kind == KIND_BIN;
-      issue_tile[s] = head[s].tile;
-      issue_index[s] = head[s].index;
+      issue_tile[s] = tile[s];
+      issue_index[s] = index[s];
       issue_mask[s] = head[s].mask;
       issue_tag[s] = head[s].tag;
       issue_depth[s] = head[s].depth;
@@ -201,8 +206,8 @@ module hsr_intake
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (go[s] && head[s].kind == KIND_STATE) begin
-          func <= head[s].func;
-          bound <= head[s].bound;
+          func <= head[s].tag[4:2];
+          bound <= head[s].tag[1:0];
         end
         if (go[s] && head[s].kind == KIND_QUAD) begin
           newest_tag <= head[s].tag;

@@ -131,6 +131,8 @@ module hsr_top
   assign rast1_ready = rast_ready;
 
   // Newest tag and bin start pulse along the spine, through columns 1 and 2
+  // The pulse registers clear in reset, so that no bin start from before the
+  // reset reaches the bin count after it.
   logic [TAG_W-1:0] newest_tag_column1;
   logic [TAG_W-1:0] newest_tag_column2;
   logic bin_started_column1;
