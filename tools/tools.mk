@@ -82,7 +82,9 @@ strip_scan_out = s{(module\s+hsr_tile\s*\()(.*?)(\)\s*;)}{my ($$h, $$p, $$t) = (
 	s/^(\s*)output(\s*\[\d+:0\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m; \
 	s/^\s*(?:TAPCELL|FILLER|DECAP)\w*\s+[^;]*;\n//mg
 
-$(BUILD)/hsr_tile/equiv/inputs.md5: FORCE
+# The netlist is brought up to date first, so that a synthesized netlist
+# always matches the RTL that the reference is read from.
+$(BUILD)/hsr_tile/equiv/inputs.md5: FORCE | $(EQUIV_NETLIST)
 	$(call content_stamp,$@,$(EQUIV_NETLIST) $(TILE_RTL) $(SS_LIBS) tools/tools.mk,$(shell $(EQUIV) --version) $(EQUIV_BUDGET_S))
 
 $(BUILD)/hsr_tile/equiv/passed: $(BUILD)/hsr_tile/equiv/inputs.md5
@@ -119,3 +121,70 @@ $(BUILD)/hsr_tile/equiv/passed: $(BUILD)/hsr_tile/equiv/inputs.md5
 		if [ $$status -ne 0 ]; then echo "equivalence failed with exit $$status"; exit 1; fi
 	touch $@
 
+
+# Scan flush and reset check, in four states
+.PHONY: scan-flush-tile scan-flush-top reset-x-check
+
+SCAN_TILE_NETLIST ?= $(BUILD)/hsr_tile/pnr/5_place.v
+SCAN_TOP_NETLIST ?= $(BUILD)/hsr_top/pnr/5_place.v
+SCAN_TILE_CHAINS ?= $(BUILD)/hsr_tile/pnr/chains.json
+SCAN_TOP_CHAINS ?= $(BUILD)/hsr_top/pnr/chains.json
+RESET_X_RTL ?= $(TOP_RTL)
+SIM_FLAGS ?= -nospecify --threads $(TOOL_THREADS)
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_FILES := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+CELL_MODELS := $(BUILD)/sim/asap7_cells.v
+
+# The kit models its RVT cells only. The LVT and SLVT cells behave alike,
+# so they are copies with the flavour renamed and the shared primitives
+# left out, which may be defined once.
+$(CELL_MODELS): $(CELL_MODEL_FILES)
+	@mkdir -p $(@D)
+	{ cat $^; for flavour in L SL; do \
+		perl -0777 -pe 's/^primitive\b.*?^endprimitive[^\n]*\n//msg; s/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $^; \
+	done; } > $@.new
+	mv $@.new $@
+
+# Placed netlists come with their databases
+$(BUILD)/hsr_tile/pnr/5_place.v: $(BUILD)/hsr_tile/pnr/5_place.odb ;
+$(BUILD)/hsr_top/pnr/5_place.v: $(BUILD)/hsr_top/pnr/5_place.odb ;
+
+# $(call flush,FOLDER,TABLE ARGUMENTS,DEFINES,NETLISTS)
+define flush
+	@mkdir -p $(1)
+	$(PYTHON_EXE) tests/scan/chain_table.py $(2) -o $(1)/hsr_scan_chains.svh
+	@echo "scan flush, log in $(1)/flush.log"
+	@start=$$SECONDS; status=0; \
+	$(SIM) sim $(SIM_FLAGS) --top hsr_scan_flush_tb $(3) +incdir+$(1) tests/scan/hsr_scan_flush_tb.sv $(4) $(CELL_MODELS) \
+		> $(1)/flush.log 2>&1 || status=$$?; \
+	grep -E '^chain [0-9]+: (shifts|the pattern|[0-9]+ wrong)' $(1)/flush.log | head -20 || true; \
+	grep -E 'SCAN FLUSH' $(1)/flush.log || tail -20 $(1)/flush.log; \
+	echo "scan flush: $$((SECONDS - start)) s"; \
+	[ $$status -eq 0 ] && grep -q '^SCAN FLUSH PASS' $(1)/flush.log
+endef
+
+scan-flush-tile: $(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAINS) $(CELL_MODELS)
+	$(call flush,$(BUILD)/hsr_tile/flush,$(SCAN_TILE_CHAINS),,$(SCAN_TILE_NETLIST))
+
+# The top's netlist holds the tiles as instances of hsr_tile, which the
+# stitched tile netlist defines.
+scan-flush-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS) $(CELL_MODELS)
+	$(call flush,$(BUILD)/hsr_top/flush,$(SCAN_TOP_CHAINS) --tile $(SCAN_TILE_CHAINS),+define+SCAN_TOP,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST))
+
+# $(call reset_x,NAME,FILES)
+define reset_x
+	@mkdir -p $(BUILD)/reset
+	@echo "reset check of the $(1), log in $(BUILD)/reset/$(1).log"
+	@start=$$SECONDS; status=0; \
+	$(SIM) sim $(SIM_FLAGS) --top hsr_reset_x_tb tests/reset/hsr_reset_x_tb.sv $(2) $(CELL_MODELS) \
+		> $(BUILD)/reset/$(1).log 2>&1 || status=$$?; \
+	grep -E 'unknown control|in reset:|after the release|no survivor|RESET X' $(BUILD)/reset/$(1).log \
+		|| tail -20 $(BUILD)/reset/$(1).log; \
+	echo "reset check of the $(1): $$((SECONDS - start)) s"; \
+	[ $$status -eq 0 ] && grep -q '^RESET X PASS' $(BUILD)/reset/$(1).log
+endef
+
+reset-x-check: $(CELL_MODELS) $(BUILD)/hsr_top/synth/hsr_top.v $(BUILD)/hsr_tile/synth/hsr_tile.v
+	$(call reset_x,rtl,$(RESET_X_RTL))
+	$(call reset_x,netlist,$(BUILD)/hsr_top/synth/hsr_top.v $(BUILD)/hsr_tile/synth/hsr_tile.v)
