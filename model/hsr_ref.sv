@@ -12,7 +12,7 @@ package hsr_ref_pkg;
   localparam int TOWARD_LESS = 1;
   localparam int TOWARD_GREATER = 2;
 
-  // Port values as they stand at one rising edge
+  // Port values at one rising edge, with the exact depths the shader chose for the quads offered
   typedef struct {
     bit rst_n;
     bit rast_valid [2];

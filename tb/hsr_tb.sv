@@ -155,6 +155,8 @@ module hsr_tb;
   logic [15:0] gen_x = '0;
   logic [15:0] gen_y = '0;
   int next_prim = 0;
+  bit noise_near = 1'b0;
+  logic [23:0] noise_center = '0;
 
   // Sender's view of what was accepted
   bit in_reset = 1'b1;
@@ -291,11 +293,19 @@ module hsr_tb;
         back[l] = exact[24 * l +: 24];
       end
       else begin
-        depth[l] = rand_depth();
-        back[l] = rand_depth();
+        depth[l] = noise_near ? near(noise_center, 2) : rand_depth();
+        back[l] = noise_near ? near(noise_center, 2) : rand_depth();
       end
     end
     put_raw(it, slot, x, y, prim, coverage, lanes(depth[0], depth[1], depth[2], depth[3]), lanes(back[0], back[1], back[2], back[3]));
+  endfunction
+
+  function automatic logic [23:0] near(logic [23:0] center, int spread);
+    int value;
+    value = int'(center) + urange(-spread, spread);
+    if (value < 0) value = 0;
+    if (value > int'(DEPTH_MAX)) value = int'(DEPTH_MAX);
+    return 24'(value);
   endfunction
 
   function automatic void put_state(rast_item it, int slot, logic [2:0] func, logic [1:0] bound);
@@ -786,8 +796,9 @@ module hsr_tb;
       @(edge_done);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("%s: traffic did not drain within %0d edges (plan %0d, pending %0d, survivors %0d of %0d)",
-                       what, limit, rast_plan.size(), pending.size(), model.survivors_out, model.survivors.size()));
+        fail($sformatf("%s: traffic did not drain within %0d edges (plan %0d, pending %0d, survivors %0d of %0d, rast ready %0d, ret ready %0d, oldest return %0d)",
+                       what, limit, rast_plan.size(), pending.size(), model.survivors_out, model.survivors.size(),
+                       sample.rast_ready[0], sample.ret_ready[0], oldest_outstanding()));
         $finish;
       end
     end
@@ -834,7 +845,7 @@ module hsr_tb;
   task automatic finish_run();
     surv_mode = SURV_ALWAYS;
     ret_when_ready = 1'b0;
-    wait_idle(4000, "end of run");
+    wait_idle(20000, "end of run");
     wait_edges(40);
     if (!model.drained()) fail("traffic appeared after the run drained");
     model.finish();
@@ -1646,15 +1657,77 @@ module hsr_tb;
     require("kind3", 6);
   endtask
 
+  // Within two of the centre, and on it two times in five
+  function automatic logic [23:0] tie_depth(logic [23:0] center);
+    return chance(40) ? center : near(center, 2);
+  endfunction
+
+  function automatic logic [95:0] near_lanes(logic [23:0] center);
+    return {tie_depth(center), tie_depth(center), tie_depth(center), tie_depth(center)};
+  endfunction
+
+  function automatic void put_tie_quad(rast_item it, int slot, int place, logic [23:0] center);
+    put_quad(it, slot, place % 8, place / 8, next_prim++, chance(80) ? 4'hF : 4'(urange(0, 15)), near_lanes(center), 2);
+    it.ret_extra[slot] = urange(0, 25);
+  endfunction
+
+  // Every sample of every tile cleared to one depth, then met by quads and returns within two of it,
+  // so that each compare of each sample sees its ties. Two rounds of each phase use one function and
+  // bound mode, from the lists below, and the third a random one for each quad.
+  task automatic add_tie_sweep();
+    logic [2:0] first_func [8];
+    logic [1:0] first_bound [8];
+    logic [2:0] second_func [8];
+    logic [1:0] second_bound [8];
+    first_func = '{FUNC_LESS, FUNC_LEQUAL, FUNC_GREATER, FUNC_GEQUAL, FUNC_NOTEQUAL, FUNC_LESS, FUNC_EQUAL, FUNC_LESS};
+    first_bound = '{BOUND_GREATER_ONLY, BOUND_GREATER_ONLY, BOUND_LESS_ONLY, BOUND_LESS_ONLY, BOUND_NONE, BOUND_ANY, BOUND_NONE, BOUND_NONE};
+    second_func = '{FUNC_GREATER, FUNC_NOTEQUAL, FUNC_LESS, FUNC_EQUAL, FUNC_LESS, FUNC_GEQUAL, FUNC_NOTEQUAL, FUNC_GREATER};
+    second_bound = '{BOUND_LESS_ONLY, BOUND_NONE, BOUND_GREATER_ONLY, BOUND_NONE, BOUND_NONE, BOUND_ANY, BOUND_GREATER_ONLY, BOUND_NONE};
+    for (int phase = 0; phase < 8; phase++) begin
+      logic [23:0] center;
+      center = 24'(urange(16, 'hFF_FFEF));
+      noise_center = center;
+      push_bin(gen_x, gen_y, center);
+      for (int round = 0; round < 3; round++) begin
+        int start;
+        if (round == 0) push_state(first_func[phase], first_bound[phase]);
+        if (round == 1) push_state(second_func[phase], second_bound[phase]);
+        start = urange(0, 127);
+        for (int n = 0; n < 128; n += 2) begin
+          rast_item it;
+          if (round == 2) begin
+            for (int k = 0; k < 2; k++) begin
+              it = new();
+              put_state(it, 0, 3'(urange(0, 7)), 2'(urange(0, 3)));
+              next_prim++;
+              put_tie_quad(it, 1, (start + n + k) % 128, center);
+              push(it);
+            end
+          end
+          else begin
+            it = new();
+            put_tie_quad(it, 0, (start + n) % 128, center);
+            put_tie_quad(it, 1, (start + n + 1) % 128, center);
+            push(it);
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic run_random();
     ret_policy = RET_RANDOM;
     ret_percent = 85;
     surv_mode = SURV_RANDOM;
     surv_percent = 60;
     push_state_bin(FUNC_LESS, BOUND_GREATER_ONLY, 16'(rand32()), 16'(rand32()), DEPTH_MAX);
-    add_random_pairs(1400, 1'b1, 4, 8, 16, 30);
+    add_random_pairs(1000, 1'b1, 4, 8, 16, 30);
+    push_state(FUNC_LESS, BOUND_NONE);
+    noise_near = 1'b1;
+    add_tie_sweep();
     power_up();
     finish_run();
+    require("settle_tie", 20);
   endtask
 
   initial begin
