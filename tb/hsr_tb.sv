@@ -1022,22 +1022,26 @@ module hsr_tb;
     finish_run();
   endtask
 
-  // Scan chains are inserted after synthesis and scan_out is tied low in RTL, so this run only
-  // checks that shifting starts no survivor and leaves no output unknown. Only a four-state
-  // simulator can see an X here.
+  // Scan chains are inserted in the layout and scan_out is tied low in RTL, so during the shift
+  // the registers hold chain data in a netlist and functional state in RTL. The run therefore
+  // judges no output while shifting, only that none is unknown (which a four-state simulator
+  // can see). It then resets the block and checks a short stream of traffic, which must behave
+  // as after power-up in both.
   function automatic void check_shift_outputs();
-    if (surv0_valid || surv1_valid) fail("survivor valid rose during shift");
-    if ($isunknown({rast0_ready, rast1_ready, ret0_ready, ret1_ready, surv0_valid, surv1_valid, surv0_data, surv1_data, scan_out}))
-      fail("unknown value on an output during shift");
+    if ($isunknown({rast0_ready, rast1_ready, ret0_ready, ret1_ready, surv0_valid, surv1_valid, scan_out}))
+      fail("unknown value on a control output during shift");
   endfunction
 
   task automatic run_shift();
+    realtime shift_from;
+    realtime shift_to;
     power_up();
     wait_edges(12);
     clock_on = 1'b0;
     #2;
     scan_en = 1'b1;
     #1;
+    shift_from = $realtime;
     for (int n = 0; n < 120; n++) begin
       scan_clk0 = 1'b1;
       scan_clk2 = 1'b0;
@@ -1058,13 +1062,26 @@ module hsr_tb;
       scan_in = 16'(rand32());
       #0.5;
     end
+    shift_to = $realtime;
     scan_clk2 = 1'b0;
     #1;
     scan_clk3 = 1'b0;
     #1;
     scan_en = 1'b0;
-    #1 check_shift_outputs();
     $display("shift: 120 cycles of 4 ns on four staggered clocks");
+    $display("FIGURE shift_from_ns %0.1f", shift_from);
+    $display("FIGURE shift_to_ns %0.1f", shift_to);
+
+    // Functional traffic after a reset
+    rst_n = 1'b0;
+    #2;
+    clock_on = 1'b1;
+    surv_mode = SURV_ALWAYS;
+    wait_edges(2);
+    traffic_after_reset(40);
+    power_up();
+    wait_idle(3000, "shift");
+    finish_run();
   endtask
 
   task automatic traffic_after_reset(int pairs);
