@@ -1,4 +1,4 @@
-# Floorplan and scan targets, checked on the placed databases of both levels
+# Floorplan and scan targets of both levels, on their newest databases
 
 set failures 0
 
@@ -29,8 +29,37 @@ proc open_database {path} {
     return 1
 }
 
+# Newest database of a level, unless a stage is named
+# A later stage counts only while it is newer than the one before it, so
+# that a database left over from an earlier layout is not judged.
+proc newest_stage {folder {named ""}} {
+    if {$named ne ""} {
+        return [expr {[file exists $folder/$named.odb] ? $named : ""}]
+    }
+    set chosen ""
+    set time 0
+    foreach stage {5_place 6_cts 7_grt 8_route 9_final} {
+        set path $folder/$stage.odb
+        if {![file exists $path] || [file mtime $path] < $time} {
+            break
+        }
+        set chosen $stage
+        set time [file mtime $path]
+    }
+    return $chosen
+}
+
 proc layer_number {name} {
     return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
+}
+
+proc level_name {number} {
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getRoutingLevel] == $number && [$layer getType] eq "ROUTING"} {
+            return [$layer getName]
+        }
+    }
+    return "level $number"
 }
 
 # Edge of the die that a pin sits on
@@ -111,13 +140,70 @@ proc supply_pin_layers {} {
     return [lsort -unique $layers]
 }
 
-# SLVT share of the cells, taps left out
+# Highest routing level of the wires of signal nets, routed and special,
+# with the name of a net that reaches it
+proc highest_signal_wire {} {
+    set highest 0
+    set example ""
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set levels {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                lappend levels [[$box getTechLayer] getRoutingLevel]
+            }
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $decoder begin $wire
+            while {[set operation [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+                if {$operation == $::odb::dbWireDecoder_TECH_VIA} {
+                    lappend levels [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+                } elseif {$operation == $::odb::dbWireDecoder_VIA} {
+                    lappend levels [[[$decoder getVia] getTopLayer] getRoutingLevel]
+                } elseif {$operation in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_RECT]} {
+                    lappend levels [[$decoder getLayer] getRoutingLevel]
+                }
+            }
+        }
+        if {[llength $levels] && [tcl::mathfunc::max {*}$levels] > $highest} {
+            set highest [tcl::mathfunc::max {*}$levels]
+            set example [$net getName]
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return [list $highest $example]
+}
+
+# Routing layers
+# A routed database is judged by its wires. Before routing only the
+# layer setting of the block and its pins can be judged.
+proc check_layers {level stage highest setting} {
+    set block [ord::get_db_block]
+    set limit [layer_number $highest]
+    if {$stage in {8_route 9_final}} {
+        lassign [highest_signal_wire] wire_level net
+        check {$wire_level > 0 && $wire_level <= $limit && [highest_signal_pin] <= $limit} \
+            "$level routing layers: signal routes up to [level_name $wire_level][expr {$net ne "" ? " ($net)" : ""}], pins up to [level_name [highest_signal_pin]] (at most $highest, $stage)"
+    } else {
+        check {[$block getMaxRoutingLayer] == $limit && $setting eq $highest && [highest_signal_pin] <= $limit} \
+            "$level routing layers: not routed yet, setting $setting, block up to [level_name [$block getMaxRoutingLayer]], pins up to [level_name [highest_signal_pin]] (at most $highest, $stage)"
+    }
+}
+
+# SLVT share of the cells, taps and fill left out
 proc check_slvt {level} {
     set cells 0
     set slvt 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] eq "CORE_WELLTAP" || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+        if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+                || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]
+                || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
             continue
         }
         incr cells
@@ -126,17 +212,124 @@ proc check_slvt {level} {
         }
     }
     set share [expr {100.0 * $slvt / max($cells, 1)}]
-    check {$share <= 32.0} [format "%s SLVT share: %.1f%% of %d cells (at most 32%%)" $level $share $cells]
+    check {$cells > 0 && $share <= 32.0} [format "%s SLVT share: %.1f%% of %d cells (at most 32%%)" $level $share $cells]
 }
 
 # Scan chains
-# A chain is stitched once some scan input is driven by anything but a tie
-# cell. Each chain is then followed from its scan_in port through flops,
-# buffers, lockup latches and blocks to a scan_out port.
+# Each chain is traced back from its scan_out port to a scan_in port,
+# through scan flops (SI), lockup latches (D), blocks (scan_in of the same
+# index) and any buffer or inverter that repairs put in. Forward tracing
+# cannot tell the next scan input among a flop's functional loads.
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 proc is_scan_flop {inst} {
     return [expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"}]
 }
 
+# Lockup latches are DLLx1, open while the clock is low. Timing repair may
+# size one up, which keeps its function, so every drive of DLL counts.
+proc is_latch {inst} {
+    return [regexp {^DLLx[0-9]+_} [[$inst getMaster] getName]]
+}
+
+# Chain elements from scan_in to scan_out, each {kind instance index},
+# with the fault that stopped the trace, if any
+proc trace_chain {scan_out} {
+    set elements {}
+    set net [$scan_out getNet]
+    set seen [dict create]
+    while {1} {
+        if {$net eq "NULL"} {
+            return [list "" {} "[$scan_out getName] meets an unconnected pin"]
+        }
+        if {[dict exists $seen [$net getName]]} {
+            return [list "" {} "[$scan_out getName] runs in a loop"]
+        }
+        dict set seen [$net getName] 1
+        set source [driver $net]
+        if {$source eq ""} {
+            foreach port [$net getBTerms] {
+                if {[$port getIoType] eq "INPUT"} {
+                    return [list [$port getName] [lreverse $elements] ""]
+                }
+            }
+            return [list "" {} "[$scan_out getName] meets the undriven net [$net getName]"]
+        }
+        set inst [$source getInst]
+        set pin [[$source getMTerm] getName]
+        if {[[$inst getMaster] isBlock]} {
+            if {![regexp {^scan_out\[(\d+)\]$} $pin -> index]} {
+                return [list "" {} "[$scan_out getName] leaves [$inst getName] at $pin"]
+            }
+            lappend elements [list block $inst $index]
+            set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+        } elseif {[is_scan_flop $inst]} {
+            lappend elements [list flop $inst ""]
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[is_latch $inst]} {
+            lappend elements [list latch $inst ""]
+            set net [[$inst findITerm D] getNet]
+        } else {
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] != 1} {
+                return [list "" {} "[$scan_out getName] passes [$inst getName] ([[$inst getMaster] getName]), no scan cell or buffer"]
+            }
+            lappend elements [list buffer $inst ""]
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+}
+
+proc scan_outputs {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+            lappend ports [list $index $bterm]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $ports] {lindex $entry 1}]
+}
+
+# Clock of a clock pin
+# The pin is followed back through the tree and the clock gates. The output
+# of u_clock_or<c> gives "column c", and a port gives its own name.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
+        set source [driver $net]
+        if {$source eq ""} {
+            set ports [$net getBTerms]
+            return [expr {[llength $ports] == 1 ? [[lindex $ports 0] getName] : ""}]
+        }
+        set inst [$source getInst]
+        if {[regexp {^u_clock_or([0-9]+)[./]} [$inst getName] -> column]} {
+            return "column $column"
+        }
+        set next "NULL"
+        foreach pin {CLK A} {
+            if {[$inst findITerm $pin] ne "NULL"} {
+                set next [[$inst findITerm $pin] getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# A chain is stitched once some scan input is driven by anything but a tie
 proc stitched {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![is_scan_flop $inst]} {
@@ -146,95 +339,156 @@ proc stitched {} {
         if {$net eq "NULL"} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                return 1
-            }
-        }
-        if {[llength [$net getBTerms]] > 0} {
+        set source [driver $net]
+        if {[llength [$net getBTerms]] > 0 || ($source ne "" && ![string match TIE* [[[$source getInst] getMaster] getName]])} {
             return 1
         }
     }
     return 0
 }
 
-# Flops and blocks met along one chain, from the net after its scan_in
-proc follow_chain {net} {
-    set flops 0
-    set blocks 0
-    set seen [dict create]
-    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
-        dict set seen [$net getName] 1
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
-                return [list $flops $blocks [$bterm getName]]
-            }
-        }
-        set next "NULL"
-        set passes {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {[is_scan_flop $inst] && $pin eq "SI"} {
-                incr flops
-                set next [[$inst findITerm QN] getNet]
-                break
-            }
-            if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-                incr blocks
-                set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
-                break
-            }
-            set outputs {}
-            foreach other [$inst getITerms] {
-                if {[$other isOutputSignal]} {
-                    lappend outputs $other
-                }
-            }
-            if {[llength $outputs] == 1 && ![is_scan_flop $inst]} {
-                lappend passes [[lindex $outputs 0] getNet]
-            }
-        }
-        if {$next eq "NULL" && [llength $passes] == 1} {
-            set next [lindex $passes 0]
-        }
-        set net $next
-    }
-    return [list $flops $blocks ""]
+proc spread {values} {
+    set sorted [lsort -integer $values]
+    return [expr {[lindex $sorted end] - [lindex $sorted 0]}]
 }
 
-proc check_chains {level} {
+# Tile chains
+# There must be eight, within one flop of each other, and each must end in
+# a lockup latch on the tile clock. The chains that do are kept for the
+# top's phase crossings.
+proc check_tile_chains {} {
     if {![stitched]} {
-        item SKIP "$level scan chain balance: chains are not stitched yet, every scan input is tied low"
+        item FAIL "tile scan chains: not stitched, every scan input is tied low"
+        item FAIL "tile lockup latches: no chains"
         return
     }
     set lengths {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
-            lassign [follow_chain [$bterm getNet]] flops blocks end
-            if {$end eq ""} {
-                item FAIL "$level scan chain from [$bterm getName] reaches no scan output"
-                continue
-            }
-            lappend lengths [list $flops $blocks]
+    set faults {}
+    set latched 0
+    set masters [dict create]
+    foreach scan_out [scan_outputs] {
+        lassign [trace_chain $scan_out] scan_in elements fault
+        regexp {\[(\d+)\]} [$scan_out getName] -> index
+        if {$fault ne ""} {
+            lappend faults $fault
+            continue
+        }
+        if {$scan_in ne "scan_in\[$index\]"} {
+            lappend faults "[$scan_out getName] starts at $scan_in"
+        }
+        set clocked [lsearch -all -inline -not -index 0 $elements buffer]
+        lappend lengths [llength [lsearch -all -index 0 $clocked flop]]
+        set last [lindex $clocked end]
+        set latches [lsearch -all -index 0 $clocked latch]
+        if {[llength $latches] == 1 && [lindex $last 0] eq "latch"
+                && [clock_source [[lindex $last 1] findITerm CLK]] eq "clk"} {
+            incr latched
+            dict set ::tile_latches $index [[lindex $last 1] getName]
+            dict incr masters [regsub {_ASAP7.*} [[[lindex $last 1] getMaster] getName] {}]
+        } else {
+            lappend faults "[$scan_out getName] does not end in one DLL latch on clk"
         }
     }
+    set count [llength [scan_outputs]]
+    set detail [expr {[llength $faults] ? ", [join [lrange $faults 0 2] {, }]" : ""}]
     if {[llength $lengths] == 0} {
-        item FAIL "$level scan chains: no chain found"
+        item FAIL "tile scan chain balance: no chain traced$detail"
+    } else {
+        set sorted [lsort -integer $lengths]
+        check {[llength $lengths] == 8 && $count == 8 && [spread $lengths] <= 1} \
+            "tile scan chain balance: [llength $lengths] of $count chains traced, [lindex $sorted 0] to [lindex $sorted end] flops (8 chains within one)"
+    }
+    check {$count == 8 && $latched == $count && [llength $faults] == 0} \
+        "tile lockup latches: $latched of $count chains end in a latch open while clk is low ([join [lmap {master number} $masters {list $number $master}] {, }])$detail"
+}
+
+# Top chains
+# There must be sixteen, with the top's flops of each column shared among
+# them within one. A chain may change clock only to the next column, and
+# only behind a lockup latch on the earlier column's clock, which is the
+# end of a tile's chain or a latch at the top.
+proc column_of {inst pin} {
+    set clock [clock_source [$inst findITerm $pin]]
+    return [expr {[regexp {^column (\d+)$} $clock -> column] ? $column : ""}]
+}
+
+proc check_top_chains {} {
+    if {![stitched]} {
+        item FAIL "top scan chains: not stitched, every scan input is tied low"
+        item FAIL "top phase crossings: no chains"
         return
     }
-    set flop_counts [lsort -integer [lmap length $lengths {lindex $length 0}]]
-    set block_counts [lsort -unique [lmap length $lengths {lindex $length 1}]]
-    set spread [expr {[lindex $flop_counts end] - [lindex $flop_counts 0]}]
-    check {$spread <= 1 && [llength $block_counts] == 1} \
-        "$level scan chain balance: [llength $lengths] chains of [lindex $flop_counts 0] to [lindex $flop_counts end] flops, crossing [join $block_counts { or }] blocks"
+    set faults {}
+    set counts [dict create]
+    set blocks {}
+    set crossings 0
+    set bad_crossings {}
+    set traced 0
+    foreach scan_out [scan_outputs] {
+        lassign [trace_chain $scan_out] scan_in elements fault
+        if {$fault ne ""} {
+            lappend faults $fault
+            continue
+        }
+        incr traced
+        set chain [$scan_out getName]
+        set previous ""
+        foreach element $elements {
+            lassign $element kind inst index
+            if {$kind eq "buffer"} {
+                continue
+            }
+            set column [column_of $inst [expr {$kind eq "block" ? "clk" : "CLK"}]]
+            if {$column eq ""} {
+                lappend faults "$chain passes [$inst getName] on no column clock"
+                set previous ""
+                continue
+            }
+            if {$kind eq "flop"} {
+                dict incr counts "$chain $column"
+            }
+            if {$previous ne ""} {
+                lassign $previous previous_kind previous_inst previous_index previous_column
+                if {$column != $previous_column} {
+                    incr crossings
+                    set latch_before [expr {$previous_kind eq "latch"
+                        || ($previous_kind eq "block" && [dict exists $::tile_latches $previous_index])}]
+                    if {$column != $previous_column + 1} {
+                        lappend bad_crossings "$chain goes from column $previous_column to $column at [$inst getName]"
+                    } elseif {!$latch_before} {
+                        lappend bad_crossings "$chain enters column $column at [$inst getName] with no lockup latch after [$previous_inst getName]"
+                    }
+                }
+            }
+            set previous [list $kind $inst $index $column]
+        }
+        lappend blocks [llength [lsearch -all -index 0 $elements block]]
+    }
+
+    # Balance by column
+    set columns [lsort -integer -unique [lmap key [dict keys $counts] {lindex $key 1}]]
+    set chains [lmap scan_out [scan_outputs] {$scan_out getName}]
+    set worst 0
+    set ranges {}
+    foreach column $columns {
+        set values [lmap chain $chains {expr {[dict exists $counts "$chain $column"] ? [dict get $counts "$chain $column"] : 0}}]
+        set worst [expr {max($worst, [spread $values])}]
+        set sorted [lsort -integer $values]
+        lappend ranges "[lindex $sorted 0]-[lindex $sorted end]"
+    }
+    set detail [expr {[llength $faults] ? ", [join [lrange $faults 0 2] {, }]" : ""}]
+    check {$traced == 16 && [llength $chains] == 16 && [llength $faults] == 0 && $worst <= 1 && [llength [lsort -unique $blocks]] == 1} \
+        "top scan chain balance: $traced of [llength $chains] chains traced, top flops by column [join $ranges {, }], [join [lsort -unique $blocks] { or }] tiles a chain (16 chains, each column within one)$detail"
+    check {$traced == 16 && [llength $bad_crossings] == 0 && $crossings > 0} \
+        "top phase crossings: $crossings, [expr {$crossings - [llength $bad_crossings]}] to the next column behind a lockup latch on the earlier clock[expr {[llength $bad_crossings] ? ", not: [join [lrange $bad_crossings 0 2] {, }]" : ""}]"
 }
 
 # Tile
-if {[open_database $::env(TILE_DIR)/2_scan.odb]} {
+set tile_dir $::env(TILE_DIR)
+set top_dir $::env(TOP_DIR)
+set ::tile_latches [dict create]
+
+if {[open_database $tile_dir/2_scan.odb]} {
     set block [ord::get_db_block]
     set area 0.0
     foreach inst [$block getInsts] {
@@ -245,27 +499,32 @@ if {[open_database $::env(TILE_DIR)/2_scan.odb]} {
     }
     set core [$block getCoreArea]
     set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-    check {abs($utilization - 58.0) <= 1.0} [format "tile utilization at start: %.1f%% after the scan swap (58%% within 1 point)" $utilization]
-    check {abs($::env(TILE_UTILIZATION) - 0.58) < 1e-6} "tile utilization setting: $::env(TILE_UTILIZATION)"
+    check {abs($utilization - 58.0) <= 1.0 && abs($::env(TILE_UTILIZATION) - 0.58) < 1e-6} \
+        [format "tile utilization at start: %.1f%% after the scan swap, setting %s (58%% within 1 point)" $utilization $::env(TILE_UTILIZATION)]
 }
 
-if {[open_database $::env(TILE_DIR)/5_place.odb]} {
+set stage [newest_stage $tile_dir [expr {[info exists ::env(TILE_STAGE)] ? $::env(TILE_STAGE) : ""}]]
+if {$stage eq ""} {
+    item FAIL "tile: no placed database in $tile_dir[expr {[info exists ::env(TILE_STAGE)] ? " named $::env(TILE_STAGE)" : ""}]"
+} elseif {[open_database $tile_dir/$stage.odb]} {
+    puts "tile judged on $stage.odb"
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set aspect [expr {double([$die dx]) / [$die dy]}]
-    check {abs($aspect - 1.0) <= 0.02} [format "tile outline: %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]]]
-    check_edge tile "every signal" {.} south
-    set top_layer [layer_number M6]
-    check {[$block getMaxRoutingLayer] == $top_layer && $::env(TILE_MAX_LAYER) eq "M6"} \
-        "tile routing top layer: level [$block getMaxRoutingLayer], setting $::env(TILE_MAX_LAYER) (M6)"
-    check {[highest_signal_pin] <= $top_layer} "tile signal pins up to level [highest_signal_pin] (M6)"
-    check {[supply_pin_layers] eq "M6"} "tile power pins on [supply_pin_layers] (M6)"
+    check {abs($aspect - 1.0) <= 0.02} [format "tile outline: %.3f x %.3f um (square)" [microns [$die dx]] [microns [$die dy]]]
+    check_edge tile "every signal on the spine edge" {.} south
+    check_layers tile $stage M6 $::env(TILE_MAX_LAYER)
+    check {[supply_pin_layers] eq "M6"} "tile power pins on [join [supply_pin_layers] {, }] (M6)"
     check_slvt tile
-    check_chains tile
+    check_tile_chains
 }
 
 # Top
-if {[open_database $::env(TOP_DIR)/5_place.odb]} {
+set stage [newest_stage $top_dir [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : ""}]]
+if {$stage eq ""} {
+    item FAIL "top: no placed database in $top_dir[expr {[info exists ::env(TOP_STAGE)] ? " named $::env(TOP_STAGE)" : ""}]"
+} elseif {[open_database $top_dir/$stage.odb]} {
+    puts "top judged on $stage.odb"
     set block [ord::get_db_block]
     check_edge top "rasterizer slots and scan inputs" {^(rast[01]_|scan_in)} west
     check_edge top "returns, survivors and scan outputs" {^(ret[01]_|surv[01]_|scan_out)} east
@@ -322,38 +581,11 @@ if {[open_database $::env(TOP_DIR)/5_place.odb]} {
         check {[llength $intruders] == 0} "top channels free of cells[expr {[llength $intruders] ? ": [llength $intruders] inside, such as [lindex $intruders 0]" : ""}]"
     }
 
-    set top_layer [layer_number M7]
-    check {[$block getMaxRoutingLayer] == $top_layer && $::env(TOP_MAX_LAYER) eq "M7"} \
-        "top routing top layer: level [$block getMaxRoutingLayer], setting $::env(TOP_MAX_LAYER) (M7)"
-    check {[highest_signal_pin] <= $top_layer} "top signal pins up to level [highest_signal_pin] (M7)"
-
-    # M8 and M9 carry supplies only
-    set signal_shapes 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach wire [$net getSWires] {
-            foreach box [$wire getWires] {
-                if {[[$box getTechLayer] getRoutingLevel] > $top_layer} {
-                    incr signal_shapes
-                }
-            }
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [odb::getWireShapes $wire] {
-                if {[[$shape getTechLayer] getRoutingLevel] > $top_layer} {
-                    incr signal_shapes
-                }
-            }
-        }
-    }
+    check_layers top $stage M7 $::env(TOP_MAX_LAYER)
     set supply_layers [supply_pin_layers]
-    check {$signal_shapes == 0 && $supply_layers eq "M9"} \
-        "top M8 and M9: $signal_shapes signal shapes, bump pins on $supply_layers (M9)"
+    check {$supply_layers eq "M9"} "top supply pins on [join $supply_layers {, }] (M9, under the bumps)"
     check_slvt top
-    check_chains top
+    check_top_chains
 }
 
 puts [expr {$failures == 0 ? "Floorplan checks passed" : "Floorplan checks: $failures failed"}]

@@ -1,0 +1,57 @@
+# Checks of the targets that sign-off does not judge, included by the Makefile
+#
+# The floorplan check is the Makefile's check-floorplan, which judges the
+# newest database of each level that is no older than its placement.
+
+CHECKS_OUT ?= $(BUILD)/checks
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) RESULTS_DIR=$(CHECKS_OUT) REPORTS_DIR=$(CHECKS_OUT)
+CHECK_RUN = $(PNR) -threads $(NUM_THREADS) -no_init -exit
+
+# Final layouts of both levels
+CHECK_TILE_DB ?= $(BUILD)/hsr_tile/pnr/9_final.odb
+CHECK_TILE_NETLIST ?= $(BUILD)/hsr_tile/pnr/9_final.v
+CHECK_TILE_SPEF ?= $(BUILD)/hsr_tile/pnr/9_final.spef
+CHECK_TOP_NETLIST ?= $(BUILD)/hsr_top/pnr/9_final.v
+CHECK_TOP_SPEF ?= $(BUILD)/hsr_top/pnr/9_final.spef
+HIERARCHY_ENV = TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF)
+
+# Sign-off reports with the IR drop of each level, functional and shift
+IR_FUNC_REPORTS ?= $(BUILD)/signoff/hsr_tile/report.json $(BUILD)/signoff/hsr_top/report.json
+IR_SHIFT_REPORTS ?= $(BUILD)/signoff/hsr_tile-shift/report.json $(BUILD)/signoff/hsr_top-shift/report.json
+
+# Lower limits for a run that must fail, such as CLOCK_LIMITS="TILE_SKEW_PS=10"
+CLOCK_LIMITS ?=
+
+.PHONY: check-clocks check-flat-timing check-ir-sum test-checks
+
+# Insertion delay and skew, in the tile and over the hierarchy
+check-clocks: $(CHECK_TILE_DB) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	$(CHECK_ENV) $(CLOCK_LIMITS) LEVEL=tile DESIGN=hsr_tile SDC_FILE=constraints/hsr_tile.sdc \
+		TILE_DB=$(CHECK_TILE_DB) TILE_SPEF=$(CHECK_TILE_SPEF) \
+		$(CHECK_RUN) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_OUT)/clocks_tile.log || status=1; \
+	$(CHECK_ENV) $(CLOCK_LIMITS) LEVEL=hierarchy DESIGN=hsr_top SDC_FILE=constraints/hsr_top.sdc $(HIERARCHY_ENV) \
+		$(CHECK_RUN) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_OUT)/clocks_hierarchy.log || status=1; \
+	exit $$status
+
+# Setup and hold of the flat hierarchy in every mode and corner
+check-flat-timing: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECKS_OUT)
+	$(CHECK_ENV) DESIGN=hsr_top SDC_FILE=constraints/hsr_top.sdc $(HIERARCHY_ENV) \
+		$(CHECK_RUN) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_OUT)/flat_timing.log
+
+# IR drop of the two levels added up
+check-ir-sum:
+	$(PYTHON_EXE) scripts/ir_sum.py --func $(IR_FUNC_REPORTS) --shift $(IR_SHIFT_REPORTS)
+
+# Each check above failing on purpose: faults in copies of the placed or
+# routed databases, and made-up IR reports whose drops add up too high
+test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
+	$(CHECK_ENV) PNR="$(PNR)" TILE_DIR=$(BUILD)/hsr_tile/pnr TOP_DIR=$(BUILD)/hsr_top/pnr OUT=$(CHECKS_OUT)/faults \
+		TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_MAX_LAYER=$(TILE_MAX_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
+		tests/checks/floorplan_faults.sh
+	! $(PYTHON_EXE) scripts/ir_sum.py \
+		--func tests/cases/ir_sum/hsr_tile/report.json tests/cases/ir_sum/hsr_top/report.json \
+		--shift tests/cases/ir_sum/hsr_tile-shift/report.json tests/cases/ir_sum/hsr_top-shift/report.json
