@@ -7,9 +7,10 @@ it step by step, recomputed its budgets and reported only faults they could
 show, each with its failing case (R1 to R11). A second reading of the plan
 found S1 to S5, and writing the specification found S6 to S9. P1 came from the
 first synthesis and changed the architecture, so it is listed with its
-failing case like the others. Sections named
-below are those of the specification unless the interface specification is
-named.
+failing case like the others. Sections named below are those of the
+specification unless the interface specification is named. The last column
+names the testbench runs, models, sign-off checks, make targets and run
+records that cover each finding as the design stands.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ named.
      - Each tile keeps the tag of the first quad under a new function, and
        older returns settle undirected (interface specification, section
        Function-change tag).
-     - ``test=funcchange``, Murphi message model
+     - ``test=funcchange``, Murphi message model (``make model``)
    * - R2
      - A quad held one cycle by a crossbar conflict meets its own return at
        the sample. The return goes first, finds no PENDING, and the quad is
@@ -38,7 +39,7 @@ named.
      - Return path one register longer (T0b). The input queues can hold a
        quad 14 edges, so rule 1 now puts a return 20 edges after its quad,
        and N is kept at the top (section Ordering).
-     - ``test=conflict``, Murphi pipeline model
+     - ``test=conflict``, Murphi pipeline model (``make model``)
    * - R3
      - An AMBIGUOUS sample is refined by a tag match with a primitive 1,024
        tags old, and the return's depth for a lane its quad did not cover
@@ -47,7 +48,7 @@ named.
      - high
      - A return does not change AMBIGUOUS. It survives when its depth lies in
        the interval.
-     - ``test=wrap``, Murphi message model
+     - ``test=wrap``, Murphi message model (``make model``)
    * - R4
      - Eight-bit quad coordinates reach only 512 pixels, so a quad at
        x = 1000 aliases into the bin or is dropped.
@@ -63,7 +64,7 @@ named.
      - The return ready is registered and needs free result places in every
        tile, so an accepted return waits only for a split. Places are now
        four (S4) and the clear waits ``CLEAR_WAIT`` (S1).
-     - ``test=backpressure``, Murphi pipeline model
+     - ``test=backpressure``, Murphi pipeline model (``make model``)
    * - R6
      - ``scan_en`` at 40% of 4 ns after ``scan_clk0`` is captured by
        ``scan_clk1`` 1 ns later, with about -0.85 ns of setup in shift at
@@ -79,25 +80,30 @@ named.
      - critical
      - The region (48 to 64 samples) is chosen after the first synthesis to
        come nearest 27,000 cells, and the outline, die and distances are
-       derived again from the measured area (section Floorplan).
-     - first synthesis cell count per unit, in the run records, and the
-       floorplan check
+       derived again from the measured area (section Floorplan). With the
+       shared bank of P1 the tile came to 18,077 cells at 64 samples and a
+       77.76 um outline.
+     - run records First synthesis and the region (cells per unit) and First
+       placement of both levels, ``make check-floorplan``
    * - R8
      - At 2.1 to 2.5 W/mm2, with one bump per rail per 5,000 um2, point feeds
        give 3 to 8% of drop at the top against a 1.6% share.
      - critical
      - Split of 0.5% in the tile and 1.9% at the top, per-sample clock
-       gates, gated stage registers, wide M8 and M9 straps, bumps fed over
-       their pad areas, drop estimated at the first grid.
-     - sign-off ``ir`` at both levels in func and shift. Planned: a script
-       that adds the two levels' drops.
+       gates, gated stage registers, an M8 and M9 mesh of 1.6 um straps
+       every 8 um, bumps fed over their pad areas (section Power grid and IR
+       drop).
+     - sign-off ``ir`` at both levels in func and shift, ``make
+       check-ir-sum`` for the sum of the two levels
    * - R9
      - A ready that depends on the data of its cycle has 888.9 - 27 - 445 -
        445 < 0 ps on the return link, and about 150 ps on the rasterizer
        link.
      - high
-     - Each port ready comes from a register. Mapping, credits and conflicts
-       sit after the port register.
+     - Each port ready comes from a register, gated only by the internal
+       reset. A quad's mapping goes into the queue register with the quad
+       and reaches no ready, and credits and conflicts sit after the port
+       register.
      - sign-off ``slack``, top, func mode
    * - R10
      - Top registers on the column OR output run a whole tile tree early,
@@ -106,8 +112,9 @@ named.
      - high
      - The top's registers are balanced to the tiles' internal latency from
        the tile timing model. Tile insertion is aimed at 250 ps.
-     - sign-off ``clocks``, top. Planned: flat timing with hold at the fast
-       corner, and a skew and insertion check over the hierarchy.
+     - sign-off ``clocks``, top, ``make check-clocks`` (insertion and skew
+       over the hierarchy), ``make check-flat-timing`` (hold at the fast
+       corner across the tile boundary)
    * - R11
      - ``surv_ready`` reaching the queue pop of column 0 in one cycle leaves
        -38 to +23 ps over 360 to 390 um.
@@ -124,7 +131,7 @@ named.
      - high
      - Input queues with a stated issue timing, ``CLEAR_WAIT`` = 4 where 3
        is needed, and rule 1 (section Ordering).
-     - Murphi pipeline model, ``test=backpressure``
+     - Murphi pipeline model (``make model``), ``test=backpressure``
    * - S2
      - A return lagging the full 511 tags reads N in its tile cycles after
        its acceptance. Quads accepted after the return have moved N on, and
@@ -134,7 +141,7 @@ named.
        registers, so N holds only quads accepted before the return. This is
        exact under rules 1 and 2.
      - ``test=wrap`` at a lag of 511 with both rasterizer slots busy, Murphi
-       pipeline model
+       pipeline model (``make model``)
    * - S3
      - Timed from ``scan_clk0``, ``scan_en`` may change 0.3 ns after
        column 0's edge in the last shift cycle, so columns 1 to 3 capture
@@ -143,8 +150,8 @@ named.
      - ``scan_en`` changes only after a ``scan_clk3`` edge and is
        constrained from ``scan_clk3`` with 0.3 ns. The rule is part of the
        chain description.
-     - sign-off ``slack``, top, shift mode. Planned: scan flush of the
-       sixteen chains.
+     - sign-off ``slack``, top, shift mode. The scan flushes hold
+       ``scan_en`` high throughout, so they do not exercise the rule.
    * - S4
      - With room for two results and a registered return ready, both slots
        can bring a return for one tile at each of two edges before the ready
@@ -152,14 +159,15 @@ named.
      - high
      - The ready needs four free places in every tile and four free order
        queue entries, counting returns still in the input queue.
-     - Murphi pipeline model (three places overflow), ``test=backpressure``
+     - Murphi pipeline model (``make model``), ``test=backpressure``
    * - S5
      - The spread workload keeps each tile a quarter busy, so IR is not
        checked at a tile's worst power.
      - high
      - A hot-column run, whose activity is used for IR beside the spread
        workload.
-     - ``test=hotcolumn``, sign-off ``ir`` in func mode
+     - ``test=hotcolumn``, sign-off ``ir`` in func mode, ``make
+       check-ir-sum``
    * - S6
      - A state packet falls between two quads of primitive 40. The first,
        under LEQUAL, makes a sample CONTESTED, and the second reaches the
@@ -168,7 +176,8 @@ named.
      - medium
      - Rule 6 of the interface specification: state packets come only
        between primitives, as a draw stream sends them.
-     - Sender rule kept by every testbench run
+     - Sender rule kept, and checked again on what was accepted, by every
+       testbench run
    * - S7
      - Tile 0 holds CONTESTED(100) under LEQUAL. A return pair for tile 0
        at edge r delays the return of 100 to r + 2. A state packet (LESS) at
@@ -179,7 +188,7 @@ named.
      - Rule 2 now spans the two edges after a return's acceptance, so C
        is at most 511 ahead of any return it is compared with.
      - ``test=wrap`` (lag of 511 with both slots busy), Murphi pipeline
-       model
+       model (``make model``)
    * - S8
      - Rule 5 allows a quad with no return. Primitive 5 leaves a sample
        PENDING(5) and sends no return. 1,024 primitives later, tag 5 returns
@@ -195,22 +204,25 @@ named.
        After 256 empty bins two returns carry the same bin number, and the
        second continues the old sequence instead of starting at 0.
      - low
-     - Each order queue entry carries a first-of-bin bit, set on the first
-       return accepted after a bin start (section Top).
+     - Each order queue entry carries a first-of-bin flag, set on the first
+       return to issue after a bin start's pulse reaches the return side
+       (section Return side).
      - Planned: a case in ``test=origin`` with 256 empty bins between two
        returns
    * - P1
      - The plan gives every sample its own compare and update. The first
-       synthesis of a 64-sample array came to 47,000 cells (723 a sample)
-       with 1 ps of loop slack, and 35,000 at 48 samples, so no allowed
+       synthesis of a 64-sample array came to 48,058 cells (723 a sample)
+       with 1 ps of loop slack, and 35,345 at 48 samples, so no allowed
        region comes near 27,000 cells per tile.
      - critical
      - Each bank reads its quad and return samples through one-hot read
-       ports and runs one compare and update: 17,400 cells for 64 samples,
-       with about 100 ps more loop slack. The read multiplexer enters the
+       ports and runs one compare and update. The same array came to 18,665
+       cells and met the loop at 780 ps. The read multiplexer enters the
        loop, and the one-hot select from the T1 register keeps the decode
        out of it.
-     - First synthesis record in runs/, every testbench run, placed timing
+     - run records First synthesis and the region and First placement of
+       both levels (the loop is the tile's worst placed path, +53.6 ps),
+       every testbench run
 
 The reviewers also checked and found sound the throughput of two quads and
 two returns per cycle, the survivor latency (edge 10 against 11), the chain
@@ -219,4 +231,6 @@ and ``scan_out`` shift budgets, the tile pin count (about 275 pins in about
 26 um of edge), the spine tracks (about 700 wires against about 1,370), the
 sample loop (about 675 ps) and the crossbar stage (about 670 ps). A missing
 lockup latch on a crossing from phase c to c + 1 still passes timing, so only
-the flush of the sixteen chains with staggered clocks catches it.
+the flush of the sixteen chains with staggered clocks catches it. That flush
+is ``make scan-flush-top``, and ``make check-floorplan`` also looks for a
+latch at every crossing of the placed design.

@@ -175,8 +175,16 @@ tile's newest tag is 512 or more past it. No return that old can arrive, and a
 stale C left in place would, after the wrap, make new returns look old.
 Undirected is always safe and only less precise, so the rule errs towards it.
 The interface specification, section Function-change tag, fixes the edge at
-which a return sees the function state. Two cases that the window does not yet
-cover are listed in the design review as S6 and S7.
+which a return sees the function state. Two cases that the window alone does
+not cover, S6 and S7 of the design review, are closed by rules 6 and 2 for
+the sender.
+
+The tile keeps no register for its newest tag. A quad's tag Q is the newest
+the tile has received at the moment the quad arrives, so the tile checks each
+quad against C as it leaves the input register and drops C when
+``(Q - C) mod 1024`` is 512 or more. The newest tag changes only when a quad
+arrives, so this is the interface's rule, checked at every instant at which
+its outcome can change.
 
 Tag extension
 ~~~~~~~~~~~~~
@@ -195,15 +203,15 @@ values apart, so 511 is the largest lag they can cover.
 Each end of the window needs a rule. The lower end needs N to include the
 return's own quad, which rule 1 gives (see Ordering). The upper end needs N to
 be no more than 511 ahead of the return's tag. Rule 2 bounds only the tags
-accepted up to the edge that accepts the return, so N must not include a quad
-accepted later. This is why the extension is made at the top against issued
-quads. The intake's N reaches the return side through two registers in the
-spine, and the return side reads it in the cycle before the return issues. A
-return accepted at edge r issues by r + 3, so the N it reads holds quads
-issued by edge r, which were accepted by r - 1. In the first plan N was kept
-in each tile and updated by the quads reaching it, including quads accepted
-after the return, so a return at the full lag of 511 could be extended 512 too
-low (finding S2).
+accepted up to two edges after the edge that accepts the return, so N must not
+include a quad accepted later. This is why the extension is made at the top
+against issued quads. The intake's N reaches the return side through two
+registers in the spine, and the return side reads it in the cycle before the
+return issues. A return accepted at edge r issues by r + 3, so the N it reads
+holds quads issued by edge r, which were accepted by r - 1. In the first plan
+N was kept in each tile and updated by the quads reaching it, including quads
+accepted after the return, so a return at the full lag of 511 could be
+extended 512 too low (finding S2).
 
 Tile
 ----
@@ -217,12 +225,16 @@ results back on a quad bus and a return bus. The samples themselves are flops
 and write multiplexers.
 
 The plan gave every sample its own compare and update logic, with no read
-multiplexer. The first synthesis of that form came to 723 cells a sample,
-47,000 for 64 samples, and its loop met 888.9 ps by 1 ps. Even at 48 samples
-the tile would be near 38,000 cells against the planned 27,000. The shared form
-is 174 cells a sample and met the loop with over 100 ps more slack, so the tile
-comes to about 23,000 cells at 64 samples, the nearest of the allowed regions
-to 27,000 (finding P1 of the review table).
+multiplexer. The first synthesis of a 64-sample array in that form, with the
+synthesis script of that time, came to 48,058 cells (723 a sample, and 35,345
+cells at 48 samples), and its loop met 888.9 ps by 1 ps, so no allowed region
+came near the planned 27,000 cells a tile. The shared form came to 18,665
+cells for the same array (174 a sample) and still met the loop with the clock
+tightened to 780 ps. The whole tile, with its pipeline and result queue,
+synthesizes to 18,077 cells, 5,098 of them registers, in 3,034 um2. We
+therefore use 64 samples, the largest region allowed and the nearest to 27,000
+cells (finding P1 of the review table, and the run record First synthesis and
+the region).
 
 Pipeline
 ~~~~~~~~
@@ -240,14 +252,14 @@ Pipeline
      -
      - Delay register
    * - T1
-     - Bound mode to range, one-hot select, broadcast register
-     - Direction decode, one-hot select, broadcast register
+     - Bound mode to range, one-hot select, broadcast register of each bank
+     - Direction decode, one-hot select, broadcast register of each bank
    * - T2
      - Sample compare and update
-     - Sample settle, survive bit registered in each bank
+     - Sample settle, the four survive bits registered
    * - T3
      -
-     - Gather of the four survive bits into a survivor entry
+     - Result entry of index, tag and mask
    * - T4
      -
      - Result queue of 16 entries, in order
@@ -262,8 +274,14 @@ whether ties pass) is decoded as it enters T1, from the function state that
 each quad updates as it enters T1. A return thus sees the quads that entered
 the tile before it or with it.
 
-.. list-table:: Tile registers (widths from the interface, counts estimated
-   until the first synthesis)
+The banks' survive outputs are valid only until the settle edge changes the
+samples, so the four survive bits are registered at that edge, e + 3, with the
+return's index and tag beside them. The result entry follows at e + 4, the
+result queue at e + 5, and the result register at e + 6 when the queue was
+empty and a credit is held.
+
+.. list-table:: Tile registers (the total is the register count of the first
+   synthesis)
    :header-rows: 1
 
    * - Register
@@ -276,31 +294,31 @@ the tile before it or with it.
      - valid, index, tag and four depths, twice
      - 222
    * - Quad broadcast (T1)
-     - for each bank a one-hot select (16) and a range (48), then tag,
-       function, clear and clear depth
-     - about 290
+     - for each bank a one-hot select (16), the range ends a and b (48), tag,
+       function, clear and the bank's reset
+     - 316
    * - Return broadcast (T1)
-     - for each bank a one-hot select (16) and a depth (24), then index, tag
-       and direction
-     - about 180
+     - for each bank a one-hot select (16), a depth (24), tag and direction,
+       then valid, index and tag for the result entry
+     - 227
    * - Function state
-     - function, change tag C and its valid bit, newest tag
-     - 24
-   * - Survive bits (T2) and survivor entry (T3)
-     - four bits with valid, index and tag, then the entry
+     - function, change tag C and its valid bit
+     - 14
+   * - Survive register (T2) and result entry (T3)
+     - valid, index, tag and four survive bits, twice
      - 38
    * - Samples (T2)
      - 64 x (zmin 24, zmax 24, tag 10, state 2)
      - 3,840
    * - Result queue (T4)
-     - 16 entries of index, tag and mask, with pointers
-     - about 300
+     - 16 entries of index, tag and mask, and two pointers with a wrap bit
+     - 298
    * - Result register and credit count
      - ``res_*`` and 0 to ``RESULT_CREDITS``
      - 22
    * - Total
      -
-     - about 5,000
+     - 5,098
 
 Broadcast and select
 ~~~~~~~~~~~~~~~~~~~~
@@ -312,18 +330,27 @@ bank i's two read ports and the write enables of its samples, so the one-hot
 register replaces any address decode inside the loop. The bound mode is also
 applied in T1, and the bank gets a and b ready to compare.
 
+A clear uses the same registers. Its depth comes in lane 0 of ``quad_depth``,
+and each bank's low-end register carries it, since a clear has no range. The
+clear bit then loads every sample of the bank over the return bus with
+RESOLVED, the clear depth at both ends and tag 0. The reset loads the samples
+the same way with 0xFFFFFF. Each bank takes its reset from a register of its
+own in T1, one edge after the tile's ``rst``, which keeps the reset port off
+the banks' update paths. No quad or return can reach a sample before that
+edge.
+
 Per-sample clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The interval and state flops of a sample (50 bits) sit behind one clock gate
-(``hsr_clock_gate``, an ICGx1) whose enable is a write from the quad bus or the
-return bus, the clear or the reset. The tag (10 bits) has a gate of its own,
-because a return never writes it. Each gate's test enable is ``scan_en``. At most four of
-the 64 samples take a quad and four a return in a cycle, so at full load the
-sample flops see a clock edge in about one cycle in eight. This keeps the
-flops' share of tile power down, which the IR budget needs (finding R8). The
-reset goes through the enable because the flops reset synchronously and must
-be clocked to do so.
+(``hsr_clock_gate``, an ICGx1) whose enable is a write from the quad bus or
+the return bus, the clear or the reset. The tag (10 bits) has a gate of its
+own, because a return never writes it. Each gate's test enable is ``scan_en``.
+At most four of the 64 samples take a quad and four a return in a cycle, so at
+full load the sample flops see a clock edge in about one cycle in eight. This
+keeps the flops' share of tile power down, which the IR budget needs (finding
+R8). The reset goes through the enable because the flops reset synchronously
+and must be clocked to do so.
 
 The sample loop
 ~~~~~~~~~~~~~~~
@@ -340,23 +367,28 @@ When a return and a quad select one sample in one cycle, the return is applied
 first and the quad is tested against its result. The result of a return is
 either the sample's interval, one of its ends, or [z, z]. The compares against
 the interval's ends are already in the loop, and those of a and b against z do
-not depend on the sample, so they are made once per bank in T1. The quad is
-thus tested against the current state and against the return's outcome in
-parallel, and the return's outcome selects. The loop does not grow into two
-compares in series. In the first synthesis of a 64-sample array the loop had
-about 100 ps of slack left at 888.9 ps with 27 ps of uncertainty and 5%
-derate, where the per-sample form had 1 ps.
+not depend on the sample. They are made once per bank, straight from the T1
+registers, outside the loop. The quad is thus tested against the current
+state and against the return's outcome in parallel, and the return's outcome
+selects. The loop does not grow into two compares in series. The shared form
+met the loop at 780 ps in its first synthesis, where the per-sample form had
+1 ps left at 888.9 ps. In the first placement of the tile the loop is the
+worst path, from a bank's select register through its read port, compares
+and write bus into a sample's zmax, with 53.6 ps of slack at SS with ideal
+clocks (run record First placement of both levels).
 
 Top
 ---
 
 The top has an intake at the west end, the quad and return crossbars with
 their registers in the spine between the two rows of tiles, and the return
-intake and merge at the east end. Each ready at a port comes from a register
-and does not depend on the data of its cycle, because the port budgets (356
-ps and 445 ps of the 888.9 ps period, in both directions) leave no time for a
-path from an input through logic to an output (finding R9). Mapping, credit
-and conflict checks sit after the port registers.
+intake and merge at the east end. Each ready at a port comes from a register,
+gated only by the internal reset, and does not depend on the data of its
+cycle, because the port budgets (356 ps and 445 ps of the 888.9 ps period, in
+both directions) leave no time for a path from an input through logic to an
+output (finding R9). A quad's mapping lies between the port and the queue
+register and reaches no ready. The credit and conflict checks sit after the
+port registers.
 
 Intake and screen mapping
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,11 +396,23 @@ Intake and screen mapping
 The intake takes the two rasterizer slots in order, slot 0 before slot 1, and
 decodes the kind of each packet. A state packet sets the depth function and
 bound mode that later quads are stamped with. A bin start sets the bin origin
-and bin number and sends the clear to all tiles. A quad is mapped to a tile
-and a quad index, stamped and issued, or dropped when it lies outside the bin.
-Each packet takes effect at its issue edge, so mapping and stamping are done
-at the head of the queue, with the state left by the packets issued before
-it.
+and sends the clear to all tiles. A quad is mapped to a tile and a quad index,
+stamped and issued, or dropped when it lies outside the bin. Each packet takes
+effect at its issue edge, and a quad is stamped at the head of the queue with
+the function and bound mode left by the packets issued before it. A state
+packet keeps its function and bound mode in the tag field of its queue entry,
+which it has no other use for.
+
+The mapping is made earlier, as the quad is accepted, and the queue keeps the
+quad's tile, quad index and an in-bin bit in place of its screen position.
+Items issue in acceptance order, so the origin in force when a quad issues is
+that of the latest bin start accepted before it, and the intake maps against
+that origin, which it registers as each bin start is accepted. A bin start in
+slot 0 sets the origin for a quad in slot 1 of the same pair, so slot 1 is
+mapped against both the registered origin and the one in slot 0, and the
+mapping that applies is stored. The same-tile split is decided at the
+head of the queue, from the stored tiles, so the path from the head to the
+spine buses carries only that comparison.
 
 A quad carries only the low eight bits of its screen position in quads, while
 the bin origin is full width (finding R4). The offset is taken modulo 256, as
@@ -430,8 +474,8 @@ Pair splits and bin starts
 A quad pair splits, slot 1 issuing one edge after slot 0, when both are quads
 in the bin for one tile, since a tile takes one quad a cycle. It also splits
 when slot 0 is a state packet or a bin start and slot 1 is valid. A quad in
-slot 1 is then stamped and mapped with what slot 0 has just set, without a
-bypass. A return pair splits when both returns go to one tile.
+slot 1 is then stamped with what slot 0 has just set, without a bypass. A
+return pair splits when both returns go to one tile.
 
 A bin start issues ``CLEAR_WAIT`` + 1 edges after it becomes the oldest
 unissued item, ``CLEAR_WAIT`` edges later than another item would, and the
@@ -455,29 +499,40 @@ Return side
 
 The return queue works like the quad queue. As a return issues, its tag is
 extended against N, which comes from the intake through two registers in the
-spine. The same pipe carries a pulse when a bin start issues. The return side
-counts these pulses for the bin number, and marks the first return it accepts
-after a pulse. The lag of the pipe does no harm. Rule 3 puts the returns of
-the old bin before the bin start's acceptance. A return of the new bin comes
-20 edges after its quad (rule 1), and that quad issues after the bin start and
-within 15 edges of its own acceptance, so the pulse has arrived at least three
-edges before the return.
+spine, on the clocks of columns 1 and 2. The same pipe carries a one-bit pulse
+for each bin start that the intake issues, rather than the bin number. The
+return side counts these pulses into its own 8-bit bin number, and each pulse
+also sets a flag that marks the next return to issue as the first of its bin.
+Both the bin number and the flag are taken as the return issues, when its
+tile, bin number and flag are written into the order queue.
+
+A bin start issued at edge i reaches the count at edge i + 3, so a return
+issuing at edge j counts the bin starts issued by edge j - 4. The lag does no
+harm. Under rule 3 the returns of the old bin are accepted before the bin
+start, and they issue within three edges of their acceptance, while the bin
+start issues at least ``CLEAR_WAIT`` + 1 edges after its own acceptance. A return of the new bin is
+accepted 20 edges or more after its quad (rule 1), and that quad issues after
+the bin start and within 15 edges of its own acceptance. The return therefore
+issues at least seven edges after the bin start, three more than the pulse
+needs.
 
 An accepted return holds a result place in its tile and an entry in the order
-queue from its acceptance until the merge retires it. A tile has
-``RESULT_PLACES`` (16) places, which is the depth of its result queue, so the
-queue cannot overflow. The return ready is low unless each tile has at least
-four free places and the order queue four free entries, as the interface
-specification gives in section Timing of the paths. Four covers two edges of
-two returns each. The ready register loaded at edge c counts the returns
-accepted up to edge c - 1, so the returns accepted at c and at c + 1 are not
-counted when it admits the second pair, and all four can go to one tile. With
-three free places the fourth return overflows the tile's queue (finding S4).
-The first plan asked for two.
+queue from its acceptance until the merge retires it. The return side counts
+the places and entries of the returns it has issued until they retire, and
+adds the returns still in its queue. A tile has ``RESULT_PLACES`` (16) places,
+which is the depth of its result queue, so the queue cannot overflow. The
+return ready is low unless each tile has at least four free places and the
+order queue four free entries, as the interface specification gives in
+section Timing of the paths. Four covers two edges of two returns each. The
+ready register loaded at edge c counts the returns accepted up to edge c - 1,
+so the returns accepted at c and at c + 1 are not counted when it admits the
+second pair, and all four can go to one tile. With three free places the
+fourth return overflows the tile's queue (finding S4). The first plan asked
+for two.
 
-The order queue has ``ORDER_DEPTH`` (32) entries of tile number, bin number
-and a first-of-bin bit. The merge restarts the sequence number on that bit.
-Comparing bin numbers instead would miss a run of 256 empty bins (finding S9).
+The order queue has ``ORDER_DEPTH`` (32) entries. The merge restarts the
+sequence number on the first-of-bin flag. Comparing bin numbers instead would
+miss a run of 256 empty bins (finding S9).
 
 Both sizes cover the round trip at full rate. A return accepted at edge 0 is
 retired at edge 10 (see Latency), and the ready sees the retirement one edge
@@ -488,28 +543,55 @@ returns per cycle about 22 order entries are in use, leaving ten.
 Result credits
 ~~~~~~~~~~~~~~
 
-No ready crosses the die within a cycle (finding R11). A tile holds
-``RESULT_CREDITS`` (4) credits after reset and spends one when it loads its
-result register. The result passes through a register in the spine beside the
-tile and reaches the merge, which keeps four entries for each tile. When the
-merge frees an entry it sends ``res_credit`` back through a register in the
-spine. It frees at most one entry of a tile per edge, which is all a tile can
-use. A credit spent at edge t is freed at t + 2, crosses the spine register at
-t + 3 and can be spent again at t + 4, so four credits let a tile send one
-result in each cycle. A register added to this loop would need one more
-credit.
+No ready crosses the die within a cycle (finding R11), so results flow on
+credits. A tile holds ``RESULT_CREDITS`` (6) credits after reset and spends
+one when it loads its result register. That register drives the merge at the
+east end directly, across the spine from the farthest tile in one cycle, as
+the return issue buses do in the other direction. The merge keeps a buffer of
+``RESULT_CREDITS`` entries for each tile and writes the result into it at the
+next edge. When the merge retires a result, it frees the entry and sends
+``res_credit`` from a register of its own, back through one register in the
+spine beside the tile.
+
+.. list-table:: Credit loop of one tile
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - t
+     - Result register loaded, credit spent
+   * - t + 1
+     - Result written into the merge's buffer
+   * - t + 2
+     - Result retired at the earliest, entry freed, merge's credit register set
+   * - t + 3
+     - Spine credit register beside the tile
+   * - t + 4
+     - Credit counted back in the tile
+   * - t + 5
+     - Credit spent again
+
+Five credits thus let a tile send one result in each cycle, and the sixth is
+spare. Each register added to this loop needs one more credit.
+
+The merge retires a second return in an edge only when it is for another tile
+than the first. At most one entry of a tile is then freed, and one credit sent
+to it, in each edge. That is all a tile can use, and the merge's credit
+register needs one bit per tile.
 
 Merge and survivor slots
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The merge retires returns in acceptance order. It reads the tile number at the
-head of the order queue and waits for that tile's oldest result, which is
-either in the merge's entries or arriving from the spine. A tile's results come
-back in the tile's order, so the head's result is always the oldest that tile
-has, and the merge cannot wait on a result queued behind another. A retired
-return with a zero mask gives no survivor. Any other becomes a survivor with
-the bin number from the order queue and a sequence number that counts the
-returns retired since the latest first-of-bin bit.
+head of the order queue and waits for that tile's oldest result to be in its
+buffer. A tile's results come back in the tile's order, so the head's result
+is always the oldest that tile has, and the merge cannot wait on a result
+queued behind another. In the same edge it can retire the next entry of the
+order queue too, when that is for another tile and its result is there. A
+retired return with a zero mask gives no survivor. Any other becomes a
+survivor with the bin number from the order queue and a sequence number that
+counts the returns retired since the latest first-of-bin flag, and it is
+retired only when its survivor queue has room.
 
 The k-th survivor after reset goes to slot k mod 2. Alternating slots give the
 consumer the order without a shared ready. Each slot has a queue of
@@ -540,13 +622,13 @@ An uncontended return, from its acceptance at edge 0, loads these registers:
    * - 5
      - Samples settle (T2), survive bits registered
    * - 6
-     - Survivor entry (T3)
+     - Result entry (T3)
    * - 7
      - Result queue (T4)
    * - 8
-     - Result register
+     - Result register of the tile
    * - 9
-     - Result register in the spine beside the tile
+     - Merge's result buffer at the east end
    * - 10
      - Survivor slot queue at the east end, ``surv*_valid`` high
    * - 11
@@ -557,7 +639,8 @@ nine cycles. The quad path is one register shorter. A quad accepted at edge e
 issues at e + 1, enters T0 at e + 2 and T1 at e + 3, and updates its samples
 at e + 4.
 
-.. list-table:: Top registers (estimates until the top's first synthesis)
+.. list-table:: Top registers (the total is the register count of the top's
+   synthesis)
    :header-rows: 1
 
    * - Register
@@ -566,14 +649,16 @@ at e + 4.
      - Bits
    * - Quad input queue
      - west end
-     - two pairs of rasterizer packets
-     - 520
+     - two pairs of items (kind, tile, quad index and in-bin bit, tag, mask,
+       four depths), with their valid bits
+     - 484
    * - Intake state
      - west end
-     - function, bound, bin origin, bin number, clear wait, N
-     - about 80
+     - function, bound mode, low bits of the bin origin, clear wait, N,
+       bin-start pulse, ready
+     - 36
    * - N pipe
-     - spine
+     - spine, on the clocks of columns 1 and 2
      - N and the bin-start pulse, two stages
      - 22
    * - Quad crossbar registers
@@ -582,36 +667,45 @@ at e + 4.
      - 8 x 121
    * - Return input queue
      - east end
-     - two pairs of returns
-     - 452
+     - two pairs of returns with their valid bits, ready
+     - 453
+   * - Return side counts
+     - east end
+     - bin number, first-of-bin flag, result places in use for each tile
+     - 49
    * - Return crossbar registers
      - spine, one per tile
      - the tile's ``ret_*`` inputs
      - 8 x 111
-   * - Result and credit registers
+   * - Credit registers
      - spine, one per tile
-     - ``res_*`` and ``res_credit``
-     - 8 x 20
-   * - Place counts and order queue
+     - ``res_credit``
+     - 8
+   * - Order queue
      - east end
-     - 8 counts, and 32 entries of tile, bin number and first-of-bin bit
-     - about 430
-   * - Merge entries
+     - 32 entries of tile, bin number and first-of-bin flag, pointers and
+       count
+     - 400
+   * - Merge result buffers
      - east end
-     - four results for each tile, with pointers
-     - about 610
-   * - Survivor slot queues and counters
+     - six results for each tile, with pointers and fill counts
+     - 936
+   * - Retirement
      - east end
-     - two queues of four survivors, sequence number, slot pointer
-     - about 410
+     - sequence number, survivor slot pointer, credit register of each tile
+     - 28
+   * - Survivor slot queues
+     - east end
+     - two queues of four survivors with their valid bits
+     - 392
    * - Reset
-     - middle and spine
-     - synchronizer and one stage per column
+     - column 0 and spine
+     - synchronizer, and one stage per column
      - 6
    * - Total
      -
      -
-     - about 4,500
+     - 4,670
 
 Ordering
 --------
@@ -650,30 +744,27 @@ A clear does not overtake a return of its bin
 Survivors leave in return order
    The order queue records the acceptance order. A tile's returns issue in
    that order, its pipeline and result queue keep it, and the merge retires
-   only the head of the order queue.
+   only from the head of the order queue, in order.
 
 Places and credits do not overflow
    A return holds its place from acceptance, and the ready keeps four places
    free to cover the two edges that a registered ready cannot see, so the
-   tiles' result queues and the order queue cannot overflow. The merge's four
-   entries per tile cannot overflow because a tile sends only with a credit.
+   tiles' result queues and the order queue cannot overflow. The merge's
+   buffer for a tile cannot overflow because the tile sends only with a
+   credit, and it has one entry for each credit.
    No wait is circular. The head of the order queue waits only for its tile's
    oldest result, which needs nothing but a credit, and a tile whose merge
    entries are all taken already has its oldest result there.
 
-These figures are checked by two Murphi models, which ``make model`` runs. The
-message model has no clock. It holds quads, returns, bin starts and survivors
-for two tiles, two rasterizer slots, two return slots and the merge at the
-smallest size at which requests collide (one or two samples per tile, small
-depths, and a tag space scaled down with its extension window). It checks
-ownership, data, order and deadlock for any interleaving that the rules for
-the sender allow, but leaves out the edge timing. The pipeline model steps the
-registers of both input queues, the crossbar, the tile stages, the credits,
-the order queue and the merge cycle by cycle, with only the stalls and bypasses
-that the interface states. It leaves out the data widths and most of the
-sample array, and runs at reduced sizes so that it finishes within five
-minutes. The models' README gives their sizes, their results, the smallest
-gap and clear wait that they accept, and the counterexamples met on the way.
+The ordering rules are also model-checked in Murphi. The models are kept in
+the models folder and run outside CI with ``make model``. The message model
+has no clock and follows quads, returns, bin starts and survivors through the
+interleavings that the rules for the sender allow, at the smallest size at
+which requests collide. The pipeline model steps the registers of both input
+queues, the crossbar, the tile stages, the credits, the order queue and the
+merge edge by edge, with only the stalls and bypasses that the interface
+states. What each model holds and leaves out, its sizes and the results of
+its last run are recorded in the models' README.
 
 Reset
 -----
@@ -685,12 +776,14 @@ drives the reset of that column's two tiles, so the tiles leave reset one edge
 after the top. The logic after the synchronizer resets synchronously, because
 ASAP7's scan flops have no asynchronous reset.
 
-While the internal reset is high, from the moment ``rst_n`` falls, the readies
-and ``surv*_valid`` are held low. The readies rise only after the internal
-reset has fallen, at the edges that the interface specification gives in
-section Reset. The first quad or return they admit reaches a tile two edges
-after its transfer, after the tile's reset has ended, so no port accepts a
-transfer while the logic behind it is in reset.
+The synchronizer asserts the internal reset as soon as ``rst_n`` falls. Every
+ready and each ``surv*_valid`` is its register gated by the internal reset, so
+they are low from that moment on, without waiting for an edge to clear the
+registers. The readies rise only after the internal reset has fallen, at the
+edges that the interface specification gives in section Reset. The first quad
+or return they admit reaches a tile two edges after its transfer, after the
+tile's reset has ended, so no port accepts a transfer while the logic behind
+it is in reset.
 
 A reset in mid-traffic loses everything in flight. No survivor is sent for a
 return accepted before it, the samples go back to RESOLVED at 0xFFFFFF with
@@ -758,31 +851,49 @@ capture pulse (finding S3).
 Scan
 ----
 
-The block uses full scan. After synthesis the flops are swapped for scan
-flops, and the clock gates take ``scan_en`` on their test enable, so all gated
-clocks run while shifting. The two flops of ``hsr_reset_sync`` have an
-asynchronous reset, for which ASAP7 has no scan flop, and stay out of the
-chains. In particular the synchronizer's first stage never ends a chain. Its
-output may go metastable when ``rst_n`` is released, so it drives only the
-second stage, placed beside it, and no lockup latch or port.
+The block uses full scan. After the floorplan every flop is swapped for the
+scan flop (SDFH) of the same drive and threshold voltage, and the clock gates
+take ``scan_en`` on their test enable, so all gated clocks run while shifting.
+The chains are stitched after global placement, in placement order, and the
+detailed placement that follows legalizes the lockup latches. The order of
+every chain is written out with the layout, and the chain description for
+the test team and the scan flush are made from it. The two flops of
+``hsr_reset_sync`` have an asynchronous reset, for which ASAP7 has no scan
+flop, and stay out of the chains. In particular the synchronizer's first stage
+never ends a chain. Its output may go metastable when ``rst_n`` is released,
+so it drives only the second stage, placed beside it, and no lockup latch or
+port.
 
 Chains
 ~~~~~~
 
-Each tile has eight chains of equal length, each ending in a lockup latch
-(DLLx1, transparent while the tile clock is low). The top has sixteen chains,
-each running west to east along one row. ``scan_in[i]`` on the west edge feeds
-a share of the top's registers of column 0, then a chain of that row's tile in
-column 0, then a share of column 1's top registers, its tile, and so on to
-``scan_out[i]`` on the east edge. Chains 0 to 7 go through chains 0 to 7 of
-the upper row (tiles 0 to 3), and chains 8 to 15 through those of the lower
-row (tiles 4 to 7). The top's registers of each column are shared evenly over
-the sixteen chains, so the chains stay equal.
+Each tile has eight chains. The tile's flops are sorted west to east and cut
+into eight vertical stripes of equal count, which go to the chains in the
+order of their pins along the edge. A chain climbs the west half of its
+stripe and comes down the east half, in bands of two rows, so both of its
+ends lie near the pin edge. It ends in a lockup latch ``scan_lockup<i>``
+(DLLx1, transparent while the tile clock is low), placed at its last flop,
+which drives ``scan_out[i]``. The tile's 5,098 flops give two chains of 638
+flops and six of 637.
 
-From the register estimates, a tile has about 5,000 scan flops, or about 625
-per chain, and the top about 4,500, or about 280 per chain. A top chain is
-then about 2,800 cells long, and one load takes about 11 us at 250 MHz. The
-chain description for the test team gives the lengths after stitching.
+The top has sixteen chains, each running west to east along one row.
+``scan_in[i]`` on the west edge feeds a share of the top's registers of
+column 0, then a chain of that row's tile in column 0, then a share of column
+1's top registers, its tile, and so on to ``scan_out[i]`` on the east edge.
+Chains 0 to 7 go through chains 0 to 7 of the upper row (tiles 0 to 3), and
+chains 8 to 15 through those of the lower row (tiles 4 to 7). Each column's
+top flops are shared over the sixteen chains within one flop, and a column's
+spare flops go to the chains with the fewest top flops so far, so the chains
+also end within one. The upper chains take the column's northern flops and
+the lower chains its southern ones, each share cut west to east in the order
+of the tile pins that it leads to.
+
+The top has 4,668 scan flops, its 4,670 registers less the two of the
+synchronizer. Column 0 holds 987 of them, columns 1 and 2 hold 478 each, and
+column 3, with the return intake and the merge, holds 2,725. Each top chain
+gets 291 or 292, and with its four tile chains holds 2,839 to 2,844 flops in
+all. One load therefore takes 2,844 shift cycles, or 11.4 us at 250 MHz. The
+chain description lists every chain in order.
 
 Phase crossings
 ~~~~~~~~~~~~~~~
@@ -823,10 +934,12 @@ The latch output changes at c + 2 ns at the earliest, 1 ns after column c + 1
 has captured, and the new bit then has 3 ns to reach column c + 1's next edge.
 Without the latch, column c + 1 would take bit k at c + 1 ns, 1 ns after it
 was launched. Timing finds nothing wrong with that path (1 ns of setup, and
-hold against the edge 3 ns earlier), but the chain loses one position, so only
-the flush through the sixteen chains with staggered clocks catches a missing
-latch. A crossing to column c + 2 or c + 3 would capture at or after c + 2 ns,
-when the latch passes the new bit, so the stitching does not make one.
+hold against the edge 3 ns earlier), but the chain loses one position. The
+scan flush of the sixteen chains with the four staggered clocks catches a
+missing latch, and the floorplan check looks for a latch on the earlier
+column's clock at every crossing. A crossing to column c + 2 or c + 3 would
+capture at or after c + 2 ns, when the latch passes the new bit, so the
+stitching does not make one.
 
 ``scan_in`` is timed against ``scan_clk0`` and has the 4 ns cycle less its 40%
 budget. ``scan_out`` comes from the lockup latch of column 3, which opens 2 ns
@@ -841,34 +954,47 @@ Floorplan
 Tile outline
 ~~~~~~~~~~~~
 
-The tile outline is a square at 58% starting utilization. Its side comes from
-the first synthesis of the tile::
+The tile outline is square at 58% starting utilization, and its size comes
+from the tile's synthesized netlist::
 
-    A    = A_syn + n_ff * (A_SDFHx1 - A_DFFHQNx1) + 8 * A_DLLx1
-    side = 0.27 um * ceil(sqrt(A / 0.58) / 0.27 um)
+    A      = A_syn + n_ff * (A_SDFHx1 - A_DFFHQNx1) + 8 * A_DLLx1
+    height = 0.27 um * ceil(sqrt(A / 0.58) / 0.27 um)
+    width  = 0.432 um * ceil(A / 0.58 / height / 0.432 um)
 
 A_syn is the synthesized cell area and n_ff the number of flops. The second
 term is the growth of the scan swap, 1.350 um of width against 1.080 um at a
 row height of 0.27 um, or 0.0729 um2 per flop (flops of other drives grow by
-their own difference). The third is the lockup latches. The side is rounded up
-to whole rows.
+their own difference). The third is the lockup latches. The height is rounded
+up to whole rows, and the width to the placement step of 0.432 um, the
+smallest length that is a whole number of sites (0.054 um) and of the M3 and
+M5 pitches (0.036 um and 0.048 um), so that the tile's pins land on the top's
+tracks. The floorplan takes these areas from the netlist it is given.
 
-Until the first synthesis we use the plan's estimate of 27,000 cells, of which
-about 5,000 are flops (0.2916 um2 each) and 22,000 logic cells at an assumed
-mean of 0.09 um2. That gives A_syn = 3,438 um2 and A = 3,804 um2, a core of
-6,559 um2 and a side of 81.0 um (300 rows). The measured area and flop count
-of the first synthesis replace these figures, and the outline, the die and the
-distances below are derived again from them (finding R7).
+The first synthesis gives A_syn = 3,033.7 um2 and 5,098 flops. The scan swap
+and the latches add 373.4 um2, so A = 3,407.1 um2 and the core needs
+5,874 um2. That makes the core 76.68 um high (284 rows) and 76.896 um wide
+(178 steps), at 57.8% utilization. A margin of one step at each side and two
+rows at the top and bottom keeps the cells off the pins, which gives a die of
+77.76 x 77.76 um. The plan's estimate of 27,000 cells had given 81.0 um, and
+the outline, the die and the distances below are derived again from the
+measured area (finding R7).
 
 The 271 tile pins (quad 121, return 111, result 20, scan 17, clock and reset
-2) are on the edge that faces the spine, on the vertical layers M3 and M5.
-They are grouped quad, return, result and scan from west to east, with the
-clock in the middle. With a pin on every fourth track (0.144 um on M3, 0.192
-um on M5) and the pins shared between the two layers, they take about 26 um of
-the 81 um edge. Inside, the input stages, the gather and the result queue form
-a strip along the pin edge, and the four banks stand above it as four vertical
-stripes, so each bank's broadcast runs straight up its stripe. The tile routes
-on M1 to M6, with its power pins on M6.
+2) are on the south edge, which faces the spine in both rows, on the vertical
+layers M3 and M5. The groups quad, return, result and scan run from west to
+east, each over a stretch of the edge in proportion to its pin count, with
+2 um left free at each end, so the pins are about 0.27 um apart. ``clk`` and
+``rst`` sit in the middle of the edge on M5. Inside, the input stages, the
+gather and the result queue form a strip along the pin edge, 17.82 um high
+from their own cell area (783 um2), and the four banks stand above it as four
+vertical stripes about 19.2 um wide, so each bank's broadcast runs straight
+up its stripe. Each bank is held in its stripe by a fence for a first pass of
+global placement, and the fences are then released. Fences kept to the end
+of placement doubled the tile's wire length and overflowed the vertical
+layers, because each bank's shared compare sits in the middle of its stripe
+and its read and write buses reach all 16 samples from there (run record
+First placement of both levels). The tile routes signals on M2 to M6 and has
+its power pins on M6.
 
 Die
 ~~~
@@ -877,29 +1003,37 @@ Die
    :header-rows: 1
 
    * - Item
-     - Plan
+     - As built
    * - Tiles
-     - 4 x 2, upper row R0 (tiles 0 to 3), lower row MX (tiles 4 to 7), pins
-       facing the spine
+     - 77.76 x 77.76 um, 4 x 2, upper row R0 (tiles 0 to 3), lower row MX
+       (tiles 4 to 7), pins facing the spine
    * - Channels between tiles
-     - plain, at most 12 um
+     - plain, 4.32 um, no cells
    * - Spine
-     - horizontal, about 40 um, with each column's crossbar, result and reset
+     - horizontal, 39.96 um, with each column's crossbar, credit and reset
        registers between its two tiles
    * - West end
-     - intake, rasterizer pins and ``scan_in``
+     - 19.872 um, intake, rasterizer pins and ``scan_in``
    * - East end
-     - return intake, merge, return and survivor pins, ``scan_out``
+     - 19.872 um, return intake, merge, return and survivor pins,
+       ``scan_out``
    * - South edge
-     - ``clk`` in the middle with ``rst_n`` and ``scan_en`` beside it,
-       ``scan_clk<c>`` under column c
+     - ``clk`` in the middle with ``rst_n`` and ``scan_en`` 1.28 um on either
+       side, ``scan_clk<c>`` under the middle of column c, all on M7
    * - Layers
-     - signals on M1 to M7, M8 and M9 for power only
+     - signals on M2 to M7, M8 and M9 for power only
+   * - Die
+     - 364.608 x 196.560 um
 
-With a tile side w, channels c, a spine s and end strips e, the die is
-2e + 4w + 3c wide and 2w + s high. With w = 81 um, c = 12 um, s = 40 um and
-e = 20 um (our estimate for the registers and pins of the ends) it is about
-400 um x 202 um.
+With a tile side w, channels c, a spine s and end strips e, the core is
+2e + 4w + 3c wide and 2w + s high, and the die adds the same margins as the
+tile's. The ends and channels are rounded to the placement step and the
+spine to whole rows. The ends, our estimate of 20 um for the registers and
+pins there, become 19.872 um, the channels are ten steps (4.32 um), and the
+spine of 40 um becomes 39.96 um (148 rows). With w = 77.76 um the core is
+363.744 x 195.480 um and the die 364.608 x 196.560 um. No tile pin faces a
+channel, and a blockage keeps cells out of the channels, so they need little
+more than room for the straps and are kept far inside the 12 um limit.
 
 The busiest cut of the spine lies between columns 2 and 3:
 
@@ -908,32 +1042,66 @@ The busiest cut of the spine lies between columns 2 and 3:
 
    * - Bus
      - Wires
-   * - Quad issue buses, two slots of 124 (tile, index, mask, tag, function,
-       bound, clear, valid, four depths)
-     - 248
+   * - Quad issue buses, two slots of 119 (tile, index, mask, tag, clear,
+       valid, four depths), and the function and bound mode that both slots
+       share
+     - 243
    * - Return issue buses, two slots of 114 (tile, index, full tag, valid,
        four depths)
      - 228
    * - Result and credit lines of the six tiles in columns 0 to 2, 20 each
      - 120
-   * - N pipe, scan chain links, reset and spare control
-     - about 35
+   * - N pipe (11), scan chain links (16), reset and ``scan_en``
+     - about 30
    * - Total
-     - about 630
+     - about 620
 
 We plan the spine for about 800 wires on the horizontal layers M4 (0.048 um
-pitch) and M6 (0.064 um pitch), which give 833 and 625 tracks over 40 um. If
-the top's M6 straps take about 15% of M6 in the spine, about 1,360 tracks
-remain, and 800 wires fill under 60% of them.
+pitch) and M6 (0.064 um pitch), which give 832 and 624 tracks over 39.96 um.
+The top's M6 straps cross the spine about every 8.64 um and take some 30 of
+its M6 tracks, so about 1,400 tracks remain, and 800 wires fill under 60% of
+them.
 
 Power grid and IR drop
 ----------------------
 
-Bumps sit on a 50 um grid over the whole die, VDD and VSS alternating, and
-feed the top grid on M9. Wide M8 and M9 straps carry the current down to the
-top's cells and to the tiles' M6 pins. Sign-off is fed over each bump's pad
-area rather than at a point, because a point feed crowds the current and adds
-a drop that the real bump does not have (finding R8).
+Bumps sit on a 50 um grid centred on the die, VDD and VSS alternating in both
+directions. The 364.608 x 196.560 um die holds 21 of them on a 7 x 3 grid, 11
+for VDD and 10 for VSS. Each pad is 16 um square and feeds the M9 straps of
+its own net under it. The top's grid runs from there down to the cells and to
+the tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Straps
+   * - top
+     - M8 and M9
+     - 1.6 um, one of each net every 8 um, a mesh over the whole die
+   * - top
+     - M7
+     - 0.544 um, one of each net every 10.24 um, crossing every tile and
+       joined to its M6 pins
+   * - top
+     - M5 and M6
+     - 0.12 um every 8.64 um and 0.288 um every 17.28 um for each net, over
+       the top's own cells
+   * - top and tile
+     - M1 and M2
+     - rails along the cell rows
+   * - tile
+     - M5 and M6
+     - 0.12 um and 0.288 um, one of each net every 8.64 um, pins on M6
+
+The vias above M6 are arrays at the rule deck's cut spacing, which the
+default arrays break. Sign-off is fed over each bump's pad area rather than at
+a point, because a point feed crowds the current and adds a drop that the
+real bump does not have (finding R8). The power grid stage writes three feed
+points along each piece of a bump's own M9 straps under the pad, and the
+top's sign-off configuration takes them as its power sources, so they must
+follow the die when it changes.
 
 The limit is 3% per rail at 1.25 times the worst power. Sign-off reads the
 drop at the workload's power, where the limit is therefore 3% / 1.25 = 2.4%. A
@@ -944,12 +1112,15 @@ flows through both in series. The two drops add, so each level gets a share,
 its path from bump to tile pin is longer and carries the current of all that
 lies below.
 
-The plan estimates a busy tile at 2 W/mm2. With a die of about 400 um x 202 um
-and 32 bumps, each rail has one bump per 5,050 um2. Over a tile such a bump
-feeds about 10 mW, or 16 mA at 0.63 V, and the top's 1.9% of 0.63 V (12 mV)
-over 16 mA allows about 0.75 ohm from bump to load. The per-sample clock gates
-and the gated stage registers keep the flops' share of that power down, and
-the drop is estimated at the first grid, before the outline is frozen.
+The plan estimates a busy tile at 2 W/mm2. Over the die's 71,670 um2 a VDD
+bump serves about 6,500 um2 and a VSS bump about 7,200 um2. At 2 W/mm2 a VSS
+bump then carries about 14 mW, or 23 mA at 0.63 V, and the top's 1.9% of
+0.63 V (12 mV) over 23 mA allows about 0.5 ohm from bump to load. In the tile,
+at the same density, the M5 straps, the rails and the via stacks between the
+M6 pins and a cell come to about 2.1 mV (0.34%) by hand, which leaves room
+for hot spots within the 0.5%. The per-sample clock gates and the gated stage
+registers keep the flops' share of the power down. The figures that count
+are sign-off's, at both levels.
 
 Both functional and shift activity are checked. Shift toggles the flops at 250
 MHz with all clock gates open, and comes close to the functional peak. The
@@ -976,40 +1147,49 @@ fragment visible at the end of a bin has survived with its lane bit set.
      - Traffic
      - Checks and figures
    * - ``test=workload``
-     - spread stream, two quads and two returns per cycle, no slot conflicts,
-       consumer always ready
-     - ``FIGURE quad_rate`` and ``FIGURE return_rate``, at least 2.0 each,
-       and the activity for functional power
+     - 1,500 quad pairs spread over all tiles with full coverage, two returns
+       per cycle, consumer always ready
+     - ``FIGURE quad_rate`` and ``FIGURE return_rate``, 2.0 each over a
+       steady window of 1,200 cycles, and the activity for functional power
    * - ``test=hotcolumn``
-     - one quad and one return per cycle to each tile of one column
-     - activity of a fully busy tile for IR
+     - one quad and one return per cycle to each of tiles 2 and 6
+     - two quads and two returns per cycle over 1,000 cycles, and the
+       activity of two fully busy tiles for IR
    * - ``test=latency``
-     - single uncontended returns
+     - twelve returns, each alone, on both slots
      - ``FIGURE return_latency``, at most 11
    * - ``test=shift``
-     - ``scan_en`` high, staggered scan clocks, ``clk`` low
-     - activity for shift power, no survivor valid, no unknown output
+     - ``scan_en`` high, the four shift clocks at 4 ns with edges 1 ns apart,
+       ``clk`` low, random ``scan_in``, then a reset and a short stream
+     - no unknown control output while shifting, the shift window for power,
+       traffic after the reset as after power-up
    * - ``test=reset``
-     - reset in mid-traffic, valid held through the release
-     - nothing from before the reset comes out, and a transfer in the first
-       cycle after it is handled as after power-up
+     - two resets in random traffic, five edges and one edge long, with
+       quads, returns and survivors in flight and valid held through the
+       release
+     - nothing from before a reset comes out, the first transfer at the first
+       edge the ready allows, numbering restarted
    * - ``test=backpressure``
-     - survivor readies low until the return ready falls, then a bin start
-     - places, credits, clear after returns
+     - survivor readies low and returns until the return ready falls, then a
+       bin start whose quads hit the same samples
+     - places, credits, bin start accepted while the return ready is low,
+       clear after the returns of the old bin
    * - ``test=funcchange``
      - function changes with returns outstanding, both classes and the
-       OR-EQUAL forms
+       OR-EQUAL forms, a change tag forgotten after 512 tags, then random
+       changes
      - undirected settles before the change tag
    * - ``test=conflict``
-     - both slots to one tile on each side, quads behind bin starts, a return
-       held by a conflict at the 20-edge gap after a held quad
-     - order of quad and return at the sample
+     - both slots to one tile on each side, a quad behind three bin starts
+       and one behind a conflict, their returns at the 20-edge gap
+     - pair splits, order of quad and return at the sample
    * - ``test=wrap``
      - more than 1,024 primitives with killed history and uncovered lanes,
        returns lagging 511 tags with both rasterizer slots busy
      - AMBIGUOUS not refined, tag extension at the edge of its window
    * - ``test=origin``
-     - bin origins beyond 256 quads and near the wrap
+     - five bin origins beyond 256 quads and across the 256 wrap, a quad
+       outside the bin ahead of each quad inside
      - mapping, dropped quads
    * - ``test=collide``
      - quad on a sample updated at the previous edge, quad and return on one
@@ -1018,18 +1198,43 @@ fragment visible at the end of a bin has survived with its lane bit set.
      - the outcomes in the interface specification, section Requests that
        meet
    * - ``test=random``
-     - random legal traffic, random survivor backpressure
-     - all of the above
+     - random legal traffic, random survivor backpressure, then every sample
+       met within two of its depth
+     - all of the above, ties at every compare
 
 Each counterexample of the Murphi models becomes a case in the nearest run.
-The models run outside CI with ``make model``.
 
-The project's scripts cover what sign-off does not measure. A scan flush
-through the sixteen chains with the four staggered clocks is the only check
-that catches a missing lockup latch. A short four-state simulation shows that
-no control output is unknown after reset. Flat timing of the top with the
-tiles' netlists checks the paths across the tile boundary, and a floorplan
-check holds the placed design to the utilization, pin sides, orientation,
-channel, layer and chain targets. Sign-off times the ``func``, ``capture`` and
-``shift`` modes at the slow and fast corners, and checks the IR drop of each
-level with functional and shift activity.
+The project's own checks cover what sign-off does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``make scan-flush-tile``, ``make scan-flush-top``
+     - A pattern shifted through every chain of the stitched tile, and of the
+       top with its eight tiles under the four staggered clocks, comes out
+       whole after exactly the chain's length. This is the simulation that
+       catches a missing lockup latch.
+   * - ``make reset-x-check``
+     - In a four-state simulation of the RTL and of the synthesized
+       netlists, no ready or survivor valid is unknown or high in reset, and
+       traffic after the release gives survivors.
+   * - ``make check-floorplan``
+     - The placed design keeps the utilization, pin sides, tile
+       orientation, channel width, routing layers, SLVT share, chain balance
+       and a lockup latch at every phase crossing.
+   * - ``make check-clocks``
+     - Insertion delay and skew in the tile and over the hierarchy.
+   * - ``make check-flat-timing``
+     - Setup and hold of the top with every tile's netlist and parasitics,
+       in every mode at SS and FF, across the tile boundary.
+   * - ``make check-ir-sum``
+     - The IR drops of the two levels from sign-off add up to 2.4% at most,
+       with functional and with shift activity.
+   * - ``make model``
+     - The two Murphi models, outside CI.
+
+Sign-off times the ``func``, ``capture`` and ``shift`` modes at the slow and
+fast corners, and checks the IR drop of each level with functional and shift
+activity.
