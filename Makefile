@@ -1,4 +1,4 @@
-# Reconciler build: synthesis, placement and block views of the tile and the top
+# Reconciler build: synthesis, layout, GDS and block views of the tile and the top
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -12,7 +12,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 -include tools/tools.mk
+-include tools/pnr.mk
 -include models/model.mk
+-include scripts/checks.mk
 
 # Floorplan
 PLACE_SITE ?= asap7sc7p5t
@@ -30,44 +32,75 @@ END_WIDTH ?= 20
 # Placement
 PLACE_DENSITY ?= 0.65
 
+# Clock tree and repairs
+# The tile keeps more hold in hand, because the top's flat timing reads
+# hold inside a tile a few picoseconds worse than the tile alone.
+CTS_BUFFER ?= BUFx12_ASAP7_75t_L
+SETUP_MARGIN ?= 20
+TILE_HOLD_MARGIN ?= 15
+TOP_HOLD_MARGIN ?= 10
+
+# Routing and finish
+FILL_CELLS ?= FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+
 TILE := $(BUILD)/hsr_tile
 TOP := $(BUILD)/hsr_top
 TILE_NETLIST ?= $(TILE)/synth/hsr_tile.v
 TOP_NETLIST ?= $(TOP)/synth/hsr_top.v
 TILE_SDC ?= constraints/hsr_tile.sdc
 TOP_SDC ?= constraints/hsr_top.sdc
-TILE_VIEWS := $(TILE)/abstract/hsr_tile.lef $(TILE)/abstract/hsr_tile_ss.lib $(TILE)/abstract/hsr_tile_ff.lib
-TOP_VIEWS := $(TOP)/abstract/hsr_top.lef $(TOP)/abstract/hsr_top_ss.lib $(TOP)/abstract/hsr_top_ff.lib
+TILE_VIEWS := $(TILE)/abstract/hsr_tile.lef $(TILE)/abstract/hsr_tile_ss.lib $(TILE)/abstract/hsr_tile_ff.lib \
+	$(TILE)/abstract/hsr_tile_tt.lib
+TOP_VIEWS := $(TOP)/abstract/hsr_top.lef $(TOP)/abstract/hsr_top_ss.lib $(TOP)/abstract/hsr_top_ff.lib \
+	$(TOP)/abstract/hsr_top_tt.lib
+TILE_GDS := $(TILE)/gds/hsr_tile.gds
+TOP_GDS := $(TOP)/gds/hsr_top.gds
 
 COMMON_SCRIPTS := flow/common.tcl
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=$(PLACE_SITE) \
 	TAP_CELL=$(TAP_CELL) TIE_LOW_CELL=$(TIE_LOW_CELL) LOCKUP_LATCH_CELL=$(LOCKUP_LATCH_CELL) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
-	PLACE_DENSITY=$(PLACE_DENSITY)
+	PLACE_DENSITY=$(PLACE_DENSITY) CTS_BUFFER=$(CTS_BUFFER) SETUP_MARGIN=$(SETUP_MARGIN) FILL_CELLS="$(FILL_CELLS)"
 TILE_ENV = $(STAGE_ENV) DESIGN=hsr_tile SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NETLIST) \
 	RESULTS_DIR=$(TILE)/pnr REPORTS_DIR=$(TILE)/reports \
-	CORE_UTILIZATION=$(TILE_UTILIZATION) MAX_ROUTING_LAYER=$(TILE_MAX_LAYER)
+	CORE_UTILIZATION=$(TILE_UTILIZATION) MAX_ROUTING_LAYER=$(TILE_MAX_LAYER) CTS_ARGS="$(TILE_CTS_ARGS)" \
+	HOLD_MARGIN=$(TILE_HOLD_MARGIN)
 TOP_ENV = $(STAGE_ENV) DESIGN=hsr_top SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
 	RESULTS_DIR=$(TOP)/pnr REPORTS_DIR=$(TOP)/reports MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
-	CHANNEL_WIDTH=$(CHANNEL_WIDTH) SPINE_HEIGHT=$(SPINE_HEIGHT) END_WIDTH=$(END_WIDTH) \
-	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) MACRO_LIBS_SS=$(word 2,$(TILE_VIEWS)) MACRO_LIBS_FF=$(word 3,$(TILE_VIEWS))
+	CHANNEL_WIDTH=$(CHANNEL_WIDTH) SPINE_HEIGHT=$(SPINE_HEIGHT) END_WIDTH=$(END_WIDTH) CTS_ARGS="$(TOP_CTS_ARGS)" \
+	HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) MACRO_LIBS_SS=$(word 2,$(TILE_VIEWS)) MACRO_LIBS_FF=$(word 3,$(TILE_VIEWS)) \
+	MACRO_LIBS_TT=$(word 4,$(TILE_VIEWS))
+GDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: floorplan-tile scan-tile pdn-tile gpl-tile place-tile abstract-tile
-.PHONY: floorplan-top scan-top pdn-top gpl-top place-top abstract-top
-.PHONY: ci-flow check-floorplan picture-tile picture-top clean FORCE
+.PHONY: floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile abstract-tile
+.PHONY: floorplan-top scan-top pdn-top gpl-top stitch-top place-top cts-top grt-top route-top final-top gds-top abstract-top
+.PHONY: ci-flow check-floorplan check-floorplan-tile picture-tile picture-top clean FORCE
 FORCE:
 
 floorplan-tile: $(TILE)/pnr/1_floorplan.odb
 scan-tile: $(TILE)/pnr/2_scan.odb
 pdn-tile: $(TILE)/pnr/3_pdn.odb
 gpl-tile: $(TILE)/pnr/4_gpl.odb
+stitch-tile: $(TILE)/pnr/4_stitch.odb
 place-tile: $(TILE)/pnr/5_place.odb
+cts-tile: $(TILE)/pnr/6_cts.odb
+grt-tile: $(TILE)/pnr/7_grt.odb
+route-tile: $(TILE)/pnr/8_route.odb
+final-tile: $(TILE)/pnr/9_final.odb
+gds-tile: $(TILE_GDS)
 abstract-tile: $(TILE_VIEWS)
 
 floorplan-top: $(TOP)/pnr/1_floorplan.odb
 scan-top: $(TOP)/pnr/2_scan.odb
 pdn-top: $(TOP)/pnr/3_pdn.odb
 gpl-top: $(TOP)/pnr/4_gpl.odb
+stitch-top: $(TOP)/pnr/4_stitch.odb
 place-top: $(TOP)/pnr/5_place.odb
+cts-top: $(TOP)/pnr/6_cts.odb
+grt-top: $(TOP)/pnr/7_grt.odb
+route-top: $(TOP)/pnr/8_route.odb
+final-top: $(TOP)/pnr/9_final.odb
+gds-top: $(TOP_GDS)
 abstract-top: $(TOP_VIEWS)
 
 # Content stamps
@@ -107,16 +140,42 @@ $(eval $(call stamp,$(TILE)/pnr/4_gpl,$(TILE)/pnr/3_pdn.odb $(TILE_SDC) $(COMMON
 $(TILE)/pnr/4_gpl.odb: $(TILE)/pnr/4_gpl.md5
 	$(call run,$(TILE),$(TILE_ENV) PLACE_STEP=global,flow/place.tcl,4_gpl)
 
-$(eval $(call stamp,$(TILE)/pnr/5_place,$(TILE)/pnr/4_gpl.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TILE_ENV)))
+$(eval $(call stamp,$(TILE)/pnr/4_stitch,$(TILE)/pnr/4_gpl.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/scan_stitch.tcl,$(TILE_ENV)))
+$(TILE)/pnr/4_stitch.odb: $(TILE)/pnr/4_stitch.md5
+	$(call run,$(TILE),$(TILE_ENV),flow/scan_stitch.tcl,4_stitch)
+
+$(eval $(call stamp,$(TILE)/pnr/5_place,$(TILE)/pnr/4_stitch.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TILE_ENV)))
 $(TILE)/pnr/5_place.odb: $(TILE)/pnr/5_place.md5
 	$(call run,$(TILE),$(TILE_ENV) PLACE_STEP=detailed,flow/place.tcl,5_place)
 
-# Block views of the placed tile, one corner a session
-$(eval $(call stamp,$(TILE)/abstract/views,$(TILE)/pnr/5_place.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/abstract.tcl,$(TILE_ENV)))
+$(eval $(call stamp,$(TILE)/pnr/6_cts,$(TILE)/pnr/5_place.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/cts.tcl flow/report.tcl,$(TILE_ENV)))
+$(TILE)/pnr/6_cts.odb: $(TILE)/pnr/6_cts.md5
+	$(call run,$(TILE),$(TILE_ENV),flow/cts.tcl,6_cts)
+
+$(eval $(call stamp,$(TILE)/pnr/7_grt,$(TILE)/pnr/6_cts.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TILE_ENV)))
+$(TILE)/pnr/7_grt.odb: $(TILE)/pnr/7_grt.md5
+	$(call run,$(TILE),$(TILE_ENV) ROUTE_STEP=global,flow/route.tcl,7_grt)
+
+$(eval $(call stamp,$(TILE)/pnr/8_route,$(TILE)/pnr/7_grt.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TILE_ENV)))
+$(TILE)/pnr/8_route.odb: $(TILE)/pnr/8_route.md5
+	$(call run,$(TILE),$(TILE_ENV) ROUTE_STEP=detailed,flow/route.tcl,8_route)
+
+$(eval $(call stamp,$(TILE)/pnr/9_final,$(TILE)/pnr/8_route.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TILE_ENV)))
+$(TILE)/pnr/9_final.odb $(TILE)/pnr/9_final.def $(TILE)/pnr/9_final.v &: $(TILE)/pnr/9_final.md5
+	$(call run,$(TILE),$(TILE_ENV),flow/finish.tcl,9_final)
+
+$(eval $(call stamp,$(TILE)/gds/inputs,$(TILE)/pnr/9_final.def flow/gds.py,$(GDS_ENV)))
+$(TILE_GDS): $(TILE)/gds/inputs.md5
+	$(GDS_ENV) $(PYTHON_EXE) flow/gds.py $(TILE)/pnr/9_final.def $@ 2>&1 | tee $(TILE)/logs/10_gds.log
+
+# Block views of the routed tile, one corner a session
+$(eval $(call stamp,$(TILE)/abstract/views,$(TILE)/pnr/9_final.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/abstract.tcl,$(TILE_ENV)))
 $(TILE)/abstract/hsr_tile.lef $(TILE)/abstract/hsr_tile_ss.lib &: $(TILE)/abstract/views.md5
-	$(call run,$(TILE),$(TILE_ENV) CORNERS=ss VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,6_abstract_ss)
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=ss VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,11_abstract_ss)
 $(TILE)/abstract/hsr_tile_ff.lib: $(TILE)/abstract/views.md5
-	$(call run,$(TILE),$(TILE_ENV) CORNERS=ff VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,6_abstract_ff)
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=ff VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,11_abstract_ff)
+$(TILE)/abstract/hsr_tile_tt.lib: $(TILE)/abstract/views.md5
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=tt VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,11_abstract_tt)
 
 # Top stages
 $(eval $(call stamp,$(TOP)/pnr/1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/top_floorplan.tcl,$(TOP_ENV)))
@@ -135,22 +194,50 @@ $(eval $(call stamp,$(TOP)/pnr/4_gpl,$(TOP)/pnr/3_pdn.odb $(TOP_SDC) $(COMMON_SC
 $(TOP)/pnr/4_gpl.odb: $(TOP)/pnr/4_gpl.md5
 	$(call run,$(TOP),$(TOP_ENV) PLACE_STEP=global,flow/place.tcl,4_gpl)
 
-$(eval $(call stamp,$(TOP)/pnr/5_place,$(TOP)/pnr/4_gpl.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/4_stitch,$(TOP)/pnr/4_gpl.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/scan_stitch.tcl,$(TOP_ENV)))
+$(TOP)/pnr/4_stitch.odb: $(TOP)/pnr/4_stitch.md5
+	$(call run,$(TOP),$(TOP_ENV),flow/scan_stitch.tcl,4_stitch)
+
+$(eval $(call stamp,$(TOP)/pnr/5_place,$(TOP)/pnr/4_stitch.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/5_place.odb: $(TOP)/pnr/5_place.md5
 	$(call run,$(TOP),$(TOP_ENV) PLACE_STEP=detailed,flow/place.tcl,5_place)
 
-# Block views of the placed top, for the parent that holds it
-$(eval $(call stamp,$(TOP)/abstract/views,$(TOP)/pnr/5_place.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/abstract.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/6_cts,$(TOP)/pnr/5_place.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/cts.tcl flow/report.tcl,$(TOP_ENV)))
+$(TOP)/pnr/6_cts.odb: $(TOP)/pnr/6_cts.md5
+	$(call run,$(TOP),$(TOP_ENV),flow/cts.tcl,6_cts)
+
+$(eval $(call stamp,$(TOP)/pnr/7_grt,$(TOP)/pnr/6_cts.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TOP_ENV)))
+$(TOP)/pnr/7_grt.odb: $(TOP)/pnr/7_grt.md5
+	$(call run,$(TOP),$(TOP_ENV) ROUTE_STEP=global,flow/route.tcl,7_grt)
+
+$(eval $(call stamp,$(TOP)/pnr/8_route,$(TOP)/pnr/7_grt.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TOP_ENV)))
+$(TOP)/pnr/8_route.odb: $(TOP)/pnr/8_route.md5
+	$(call run,$(TOP),$(TOP_ENV) ROUTE_STEP=detailed,flow/route.tcl,8_route)
+
+$(eval $(call stamp,$(TOP)/pnr/9_final,$(TOP)/pnr/8_route.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TOP_ENV)))
+$(TOP)/pnr/9_final.odb $(TOP)/pnr/9_final.def $(TOP)/pnr/9_final.v &: $(TOP)/pnr/9_final.md5
+	$(call run,$(TOP),$(TOP_ENV),flow/finish.tcl,9_final)
+
+# The tiles' own layout goes into the top's GDS
+$(eval $(call stamp,$(TOP)/gds/inputs,$(TOP)/pnr/9_final.def $(TILE_GDS) $(word 1,$(TILE_VIEWS)) flow/gds.py,$(GDS_ENV)))
+$(TOP_GDS): $(TOP)/gds/inputs.md5
+	$(GDS_ENV) MACRO_LEFS=$(word 1,$(TILE_VIEWS)) MACRO_GDS=$(TILE_GDS) \
+	$(PYTHON_EXE) flow/gds.py $(TOP)/pnr/9_final.def $@ 2>&1 | tee $(TOP)/logs/10_gds.log
+
+# Block views of the routed top, for the parent that holds it
+$(eval $(call stamp,$(TOP)/abstract/views,$(TOP)/pnr/9_final.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/abstract.tcl,$(TOP_ENV)))
 $(TOP)/abstract/hsr_top.lef $(TOP)/abstract/hsr_top_ss.lib &: $(TOP)/abstract/views.md5
-	$(call run,$(TOP),$(TOP_ENV) CORNERS=ss VIEWS_DIR=$(TOP)/abstract,flow/abstract.tcl,6_abstract_ss)
+	$(call run,$(TOP),$(TOP_ENV) CORNERS=ss VIEWS_DIR=$(TOP)/abstract,flow/abstract.tcl,11_abstract_ss)
 $(TOP)/abstract/hsr_top_ff.lib: $(TOP)/abstract/views.md5
-	$(call run,$(TOP),$(TOP_ENV) CORNERS=ff VIEWS_DIR=$(TOP)/abstract,flow/abstract.tcl,6_abstract_ff)
+	$(call run,$(TOP),$(TOP_ENV) CORNERS=ff VIEWS_DIR=$(TOP)/abstract,flow/abstract.tcl,11_abstract_ff)
+$(TOP)/abstract/hsr_top_tt.lib: $(TOP)/abstract/views.md5
+	$(call run,$(TOP),$(TOP_ENV) CORNERS=tt VIEWS_DIR=$(TOP)/abstract,flow/abstract.tcl,11_abstract_tt)
 
 # Continuous integration
-# The tile through global placement, whose checks fail the run, then the
-# equivalence of the placed netlist with the RTL.
-ci-flow: gpl-tile
-	$(MAKE) equiv-tile EQUIV_NETLIST=$(TILE)/pnr/4_gpl.v
+# The tile through global placement, whose checks fail the run, and scan
+# stitching, then the equivalence of the stitched netlist with the RTL.
+ci-flow: stitch-tile
+	$(MAKE) equiv-tile EQUIV_NETLIST=$(TILE)/pnr/4_stitch.v
 
 # Floorplan and scan targets, on both levels' placed databases
 check-floorplan: $(TILE)/pnr/5_place.odb $(TOP)/pnr/5_place.odb
@@ -159,14 +246,21 @@ check-floorplan: $(TILE)/pnr/5_place.odb $(TOP)/pnr/5_place.odb
 	TILE_MAX_LAYER=$(TILE_MAX_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
 	$(PNR) -threads $(NUM_THREADS) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/checks/floorplan.log
 
-# Pictures of the placed levels
-picture-tile: $(TILE)/pnr/5_place.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TILE)/pnr/5_place.def \
-	IMAGE=$(TILE)/reports/5_place.png $(OPENROAD) -no_init -exit flow/picture.tcl
+# The tile alone, as CI places it
+check-floorplan-tile: $(TILE)/pnr/5_place.odb
+	@mkdir -p $(BUILD)/checks
+	$(STAGE_ENV) NUM_THREADS=$(NUM_THREADS) TILE_DIR=$(TILE)/pnr TOP_DIR= TILE_UTILIZATION=$(TILE_UTILIZATION) \
+	TILE_MAX_LAYER=$(TILE_MAX_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
+	$(PNR) -threads $(NUM_THREADS) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/checks/floorplan_tile.log
 
-picture-top: $(TOP)/pnr/5_place.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP)/pnr/5_place.def \
-	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) IMAGE=$(TOP)/reports/5_place.png $(OPENROAD) -no_init -exit flow/picture.tcl
+# Pictures of the routed levels
+picture-tile: $(TILE)/pnr/9_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TILE)/pnr/9_final.def \
+	IMAGE=$(TILE)/reports/9_final.png $(OPENROAD) -no_init -exit flow/picture.tcl
+
+picture-top: $(TOP)/pnr/9_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP)/pnr/9_final.def \
+	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) IMAGE=$(TOP)/reports/9_final.png $(OPENROAD) -no_init -exit flow/picture.tcl
 
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/checks

@@ -1,6 +1,7 @@
 # Libraries, corners and wire values shared by every stage
 
 set_thread_count $::env(NUM_THREADS)
+set stage_start [clock seconds]
 set platform $::env(PLATFORM_DIR)
 set design $::env(DESIGN)
 set results $::env(RESULTS_DIR)
@@ -18,7 +19,7 @@ set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
 define_corners {*}$corners
 
 proc corner_libraries {corner} {
-    set process [dict get {ss SS ff FF} $corner]
+    set process [dict get {ss SS ff FF tt TT} $corner]
     set libraries {}
     foreach family {AO INVBUF OA SIMPLE SEQ} {
         foreach flavour {RVT LVT SLVT} {
@@ -56,10 +57,9 @@ proc read_physical_views {} {
     }
 }
 
-proc load_checkpoint {name} {
+proc load_checkpoint {name {modes func} {parasitics ""}} {
     read_db $::results/$name.odb
-    read_constraints
-    set_layer_values
+    read_modes $modes $parasitics
 }
 
 # Constraints
@@ -67,9 +67,10 @@ proc load_checkpoint {name} {
 # checks in report.tcl.
 set ::missing_objects {}
 
-proc read_constraints {} {
+proc read_constraints {{mode ""}} {
+    set options [expr {$mode eq "" ? "" : [list -mode $mode]}]
     with_output_to_variable messages {
-        read_sdc $::env(SDC_FILE)
+        read_sdc {*}$options $::env(SDC_FILE)
     }
     puts -nonewline $messages
     foreach line [split $messages "\n"] {
@@ -79,6 +80,55 @@ proc read_constraints {} {
     }
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
+}
+
+# Modes
+# The first mode takes the corners' own scenes, and every later one gets a
+# scene per corner named MODE_CORNER. Once the tree is built, the
+# constraints are read with clock_tree_built set, so that the port budgets
+# count from the registers' mean clock arrival. That arrival is measured
+# in each mode's own scenes with their parasitics, so the scenes are made
+# and the parasitics set before any constraints are read.
+proc read_modes {modes {parasitics ""}} {
+    set known [lmap mode [get_modes] {get_name $mode}]
+    foreach mode $modes {
+        if {$mode in $known} {
+            continue
+        }
+        if {$known eq {default}} {
+            set_mode $mode
+            set known $mode
+            continue
+        }
+        set_mode $mode
+        lappend known $mode
+        foreach corner $::corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [mode_libraries $corner]
+        }
+    }
+    set_layer_values
+    if {$parasitics ne ""} {
+        uplevel #0 $parasitics
+    }
+    foreach mode $modes {
+        set ::env(SIGNOFF_MODE) $mode
+        read_constraints $mode
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode [lindex $modes 0]
+    set ::env(SIGNOFF_MODE) [lindex $modes 0]
+}
+
+proc mode_libraries {corner} {
+    set libraries [corner_libraries $corner]
+    set variable MACRO_LIBS_[string toupper $corner]
+    if {[info exists ::env($variable)]} {
+        lappend libraries {*}$::env($variable)
+    }
+    return $libraries
 }
 
 # Wire values

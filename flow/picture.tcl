@@ -1,4 +1,4 @@
-# Picture of a placed level, from its DEF, since the router's database
+# Picture of a level, from its DEF, since the router's database
 # does not open here
 
 set platform $::env(PLATFORM_DIR)

@@ -30,8 +30,13 @@ if {$step eq "global"} {
     }
     set stage 4_gpl
 } else {
-    load_checkpoint 4_gpl
+    load_checkpoint 4_stitch
     estimate_parasitics -placement
+
+    # Port buffers
+    # Every port that switches meets one buffer, as the parent and the
+    # port budgets assume. Ports under case analysis are left out here.
+    buffer_ports
 
     # Design rules
     # scan_en is held by case analysis in func mode, which would leave its

@@ -520,8 +520,15 @@ if {$stage eq ""} {
 }
 
 # Top
-set stage [newest_stage $top_dir [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : ""}]]
-if {$stage eq ""} {
+# CI places only the tile, and then names no top folder.
+if {$top_dir eq ""} {
+    item SKIP "top: not placed in this run, so its pins, orientation, channels, layers and chains are not judged"
+    set stage none
+} else {
+    set stage [newest_stage $top_dir [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : ""}]]
+}
+if {$stage eq "none"} {
+} elseif {$stage eq ""} {
     item FAIL "top: no placed database in $top_dir[expr {[info exists ::env(TOP_STAGE)] ? " named $::env(TOP_STAGE)" : ""}]"
 } elseif {[open_database $top_dir/$stage.odb]} {
     puts "top judged on $stage.odb"

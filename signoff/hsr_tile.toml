@@ -7,6 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/hsr_tile/synth/hsr_tile.v"
+def = "$build/hsr_tile/pnr/9_final.def"
+gds = "$build/hsr_tile/gds/hsr_tile.gds"
 
 # Modes
 # Setup binds at SS and hold at FF. TT gives the typical figures.
@@ -26,15 +28,17 @@ sdc = ["constraints/hsr_tile.sdc"]
 corners = ["SS", "FF"]
 
 # Port budgets of the tile
-# Every functional port meets a register in the spine beside the tile.
+# Quads, returns and the reset come from spine registers beside the tile;
+# results go to the merge at the east end, credits come back through a spine
+# register. Each side gets 40% of the period outside the tile.
 [[timing.port]]
 name = ["quad_*", "ret_*", "res_*", "rst"]
 modes = ["func", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Scan enable in shift: launched 1 ns before the next edge of column 0, of
-# which 0.6 ns are spent outside the tile
+# Scan enable in shift is launched 1 ns before column 0's next edge, and
+# 0.6 ns of that are spent outside the tile.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
@@ -70,3 +74,7 @@ reason = "flops become scan flops after the floorplan, and the chains with their
 what = "latch"
 names = ["*lockup*"]
 reason = "each of the eight chains ends in a lockup latch (DLLx1) that holds its last bit for the next column's later shift phase"
+
+# Reset
+# rst comes from a register in the spine and is timed like the other inputs,
+# so the tile has no crossing to list.

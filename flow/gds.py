@@ -1,0 +1,81 @@
+"""GDS of a routed level: its DEF with the kit's cells and any block's own GDS."""
+
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+definition, output = sys.argv[1:3]
+platform = os.environ["PLATFORM_DIR"]
+block_lefs = os.environ.get("MACRO_LEFS", "").split()
+block_layouts = os.environ.get("MACRO_GDS", "").split()
+
+# Layers and LEF
+# The technology file names its LEF relative to the flow's folder, so the
+# list is given here in full. A missing LEF would cost the vias, with a
+# warning only.
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
+lefs += block_lefs
+for lef in lefs:
+    if not os.path.isfile(lef):
+        sys.exit(f"missing LEF {lef}")
+lefdef.lef_files = lefs
+lefdef.read_lef_with_def = False
+
+# Cell layouts
+# Every cell and block comes from its GDS rather than from its LEF view.
+# A block's GDS holds kit cells too, and those are the same as the kit's.
+cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
+for layout_file in block_layouts:
+    if not os.path.isfile(layout_file):
+        sys.exit(f"missing block GDS {layout_file}")
+lefdef.macro_resolution_mode = 2
+lefdef.macro_layout_files = block_layouts + cell_layouts
+
+layout = db.Layout()
+layout.read(definition, options)
+tops = layout.top_cells()
+if len(tops) != 1:
+    sys.exit(f"expected one top cell, found {[cell.name for cell in tops]}")
+top = tops[0]
+
+# Every cell under the top must have a layout
+empty = sorted({layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()})
+if empty:
+    sys.exit(f"cells without a layout: {' '.join(empty)}")
+
+
+def same_drawing(first, second):
+    for layer in layout.layer_indexes():
+        difference = db.Region(first.begin_shapes_rec(layer)) ^ db.Region(second.begin_shapes_rec(layer))
+        if not difference.is_empty():
+            return False
+    return True
+
+
+# Vias read twice
+# A block's GDS brings its own via cells, and the reader renames those that
+# meet a via of this level (VIA_VIA12$1). Where both are drawn alike, the
+# copy gives way to this level's cell. Any other clash stops the merge.
+for index in list(top.called_cells()):
+    cell = layout.cell(index)
+    if "$" not in cell.name:
+        continue
+    original = layout.cell(cell.name.split("$")[0])
+    if original is None or not same_drawing(original, cell):
+        sys.exit(f"cell {cell.name} clashes with a cell of another layout")
+    for parent in list(cell.each_parent_inst()):
+        parent.inst().cell_index = original.cell_index()
+    layout.delete_cell(index)
+
+names = [layout.cell(index).name for index in top.called_cells()]
+
+os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
+top.write(output)
+print(f"{output}: top cell {top.name}, {len(names)} cells below it")
