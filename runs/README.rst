@@ -75,3 +75,25 @@ the file named in the last column.
      -
      - 2,932 (with taps)
      - ``first_placement.rst``
+   * - route-0cb069e
+     - 0cb069e
+     - hsr_tile
+     - GDS
+     - +44.3
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 4,043 (with taps)
+     - ``first_route.rst``
+   * - route-0cb069e
+     - 0cb069e
+     - hsr_top
+     - GDS
+     - +29.0
+     - 0
+     - +11.4 (FF)
+     - 2 tracks at global route
+     - 0
+     - 3,283 (with taps)
+     - ``first_route.rst``
