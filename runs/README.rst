@@ -97,3 +97,14 @@ the file named in the last column.
      - 0
      - 3,283 (with taps)
      - ``first_route.rst``
+   * - signoff-tile-0cb069e
+     - 0cb069e
+     - hsr_tile
+     - whole sign-off
+     - +49.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 4,043 (with taps)
+     - ``signoff_tile_first.rst``
