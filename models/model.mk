@@ -14,8 +14,8 @@ $(MODEL_DIR)/%.passed: models/%.m
 	rumur --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$*.c $<
 	cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
 	@echo "model $*, log in $(MODEL_DIR)/$*.log"
-	@timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1; \
-	status=$$?; tail -8 $(MODEL_DIR)/$*.log; \
+	@status=0; timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
+	tail -8 $(MODEL_DIR)/$*.log; \
 	if [ $$status -eq 124 ]; then echo "model $* ran past five minutes"; exit 1; fi; \
 	grep -q "No error found" $(MODEL_DIR)/$*.log || { echo "model $* found an error or did not finish"; exit 1; }
 	@touch $@

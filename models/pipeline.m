@@ -36,6 +36,10 @@ const
   BIN_STARTS: 1;
   QUAD_TILES: 2;
 
+  -- 1 reads the function state for a return at T1 instead of T0b, one edge
+  -- late. Only used to show the function-state check failing.
+  DIRECTION_AT_T1: 0;
+
   FREE_TILES: 2 - TIED;
   FREE_MASKS: 1 + RESULTS;
   SURV_CHOICES: 1 + 3 * RESULTS;
@@ -702,8 +706,12 @@ begin
   -- T1, T0b with the direction, T0 with the function state
   for u: tile_t do
     ret_t1[u] := ret_t0b[u];
+    if ret_t1[u].valid & TIED = 1 & DIRECTION_AT_T1 = 1 then
+      ret_t1[u].directed := directed(tile_function[u], ret_t1[u].tag);
+      ret_t1[u].func := tile_function[u].func;
+    end;
     ret_t0b[u] := ret_t0[u];
-    if ret_t0b[u].valid & TIED = 1 then
+    if ret_t0b[u].valid & TIED = 1 & DIRECTION_AT_T1 = 0 then
       ret_t0b[u].directed := directed(tile_function[u], ret_t0b[u].tag);
       ret_t0b[u].func := tile_function[u].func;
     end;
