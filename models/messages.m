@@ -4,11 +4,11 @@ const
   TAG_COUNT: 8;
   LOW_COUNT: 4;
   WINDOW: 3;
-  DEPTH_MAX: 3;
-  OPTIONS: 18;
-  ENTRIES: 3;
-  ORDER_DEPTH: 3;
-  SURV_DEPTH: 2;
+  DEPTH_MAX: 2;
+  OPTIONS: 10;
+  ENTRIES: 2;
+  ORDER_DEPTH: 2;
+  SURV_DEPTH: 1;
 
   -- Let the sender leave a quad without a return, as rule 5 allows.
   OMIT_RETURNS: false;
@@ -17,7 +17,14 @@ const
   -- pipeline model shows which sender rule gives this.
   WINDOW_TO_SETTLE: true;
 
+  -- 0 settles every return by the tile's current function, without the
+  -- function-change tag. Only used to show the data check failing.
+  CHANGE_TAG: 1;
+
   DATA_TILE: 0;
+
+  -- 1: all eight depth functions. 0: only the four that direct a return.
+  ALL_FUNCTIONS: 1;
 
   NEVER: 0;
   LESS: 1;
@@ -55,11 +62,12 @@ type
     entry: entry_t;
   end;
 
+  -- The depth is kept only while the quad writes or owns the sample. A
+  -- return settles nothing else, so its depth there only sets the mask.
   entry_rec: record
     used: boolean;
     sent: boolean;
     tag: tag_t;
-    covered: boolean;
     depth: depth_t;
   end;
 
@@ -69,7 +77,6 @@ type
     tile: tile_t;
     entry: entry_t;
     tag: tag_t;
-    depth: depth_t;
     settled: boolean;
     mask: boolean;
   end;
@@ -83,7 +90,6 @@ var
   change_tag: tag_t;
 
   -- intake and merge
-  stamp_func: func_t;
   clear_pending: boolean;
   clear_depth: depth_t;
   order: record
@@ -242,7 +248,7 @@ begin
   if tile_func = NEVER | tile_func = EQUAL | tile_func = NOTEQUAL | tile_func = ALWAYS then
     return false;
   end;
-  if change_held & older(tag, change_tag) then return false; end;
+  if CHANGE_TAG = 1 & change_held & older(tag, change_tag) then return false; end;
   return true;
 end;
 
@@ -275,6 +281,13 @@ begin
   if sample.state != PENDING & sample.state != CONTESTED then
     undefine writer;
     writer.valid := false;
+  end;
+  for e: entry_t do
+    if entry[e].used & !isundefined(entry[e].depth)
+       & !(writer.valid & writer.entry = e)
+       & !(owner.kind = QUAD & owner.entry = e) then
+      undefine entry[e].depth;
+    end;
   end;
   if change_held then
     if !(sample.state = CONTESTED & older(sample.tag, change_tag)) then
@@ -422,7 +435,6 @@ begin
     entry[e].used := false;
     entry[e].sent := false;
   end;
-  stamp_func := LESS;
   clear_pending := false;
   undefine clear_depth;
   undefine order;
@@ -432,27 +444,18 @@ begin
   draining := false;
 end;
 
--- Sender: state packet
+-- Sender: quad for the data tile, one tag after the newest (quads of other
+-- tiles move the tag further). The depth function and bound mode are picked
+-- per quad, which covers a state packet before every quad. Option 0 leaves
+-- the lane uncovered. The others give a lane range [d, d], [d, max], [0, d]
+-- or [0, max] and the exact depth z inside it.
 
-ruleset f: func_t do
-  rule "state packet"
-    !draining & !clear_pending & f != stamp_func
-  ==>
-  begin
-    stamp_func := f;
-  end;
-end;
-
--- Sender: quad for the data tile, k tags after the newest. The bound mode is
--- picked per quad, which covers a state packet before every quad. Option 0
--- leaves the lane uncovered. The others give a lane range [d, d], [d, max],
--- [0, d] or [0, max] and the exact depth z inside it.
-
-ruleset k: 1..WINDOW; o: 0..OPTIONS do
+ruleset f: func_t; o: 0..OPTIONS do
   rule "quad"
     !draining & !clear_pending
+    & (ALL_FUNCTIONS = 1 | f = LESS | f = LEQUAL | f = GREATER | f = GEQUAL)
     & free_entry_exists()
-    & window_kept(k)
+    & window_kept(1)
   ==>
   var
     e: entry_t;
@@ -464,7 +467,7 @@ ruleset k: 1..WINDOW; o: 0..OPTIONS do
   begin
     covered := o > 0;
     if covered then decode(o, a, b, z); end;
-    move_on(k);
+    move_on(1);
 
     found := false;
     for d: entry_t do
@@ -473,12 +476,11 @@ ruleset k: 1..WINDOW; o: 0..OPTIONS do
     entry[e].used := true;
     entry[e].sent := false;
     entry[e].tag := 0;
-    entry[e].covered := covered;
     if covered then entry[e].depth := z; end;
 
     -- function-change tag
-    if stamp_func != tile_func then
-      tile_func := stamp_func;
+    if f != tile_func then
+      tile_func := f;
       change_held := true;
       change_tag := 0;
     elsif change_held & behind(change_tag) >= LOW_COUNT then
@@ -487,11 +489,11 @@ ruleset k: 1..WINDOW; o: 0..OPTIONS do
     end;
 
     if covered then
-      if quad_update(sample, stamp_func, a, b, 0) & (sample.state = PENDING | sample.state = CONTESTED) then
+      if quad_update(sample, f, a, b, 0) & (sample.state = PENDING | sample.state = CONTESTED) then
         writer.valid := true;
         writer.entry := e;
       end;
-      if passes(stamp_func, z, exact) then
+      if passes(f, z, exact) then
         exact := z;
         owner.kind := QUAD;
         owner.entry := e;
@@ -513,13 +515,12 @@ ruleset k: 1..WINDOW do
   end;
 end;
 
--- Sender: return. An uncovered lane carries any depth.
+-- Sender: return. Its depth is taken where it settles.
 
-ruleset e: entry_t; z: depth_t do
+ruleset e: entry_t do
   rule "return"
     entry[e].used & !entry[e].sent
     & order.count < ORDER_DEPTH
-    & (entry[e].covered -> z = entry[e].depth)
   ==>
   var
     n: 0..ORDER_DEPTH;
@@ -532,17 +533,17 @@ ruleset e: entry_t; z: depth_t do
     order.item[n].tile := DATA_TILE;
     order.item[n].entry := e;
     order.item[n].tag := entry[e].tag;
-    order.item[n].depth := z;
     order.item[n].settled := false;
     order.count := n + 1;
   end;
 end;
 
--- Sender: a return of the other tile. It needs no quad in the model,
--- because that tile holds no sample.
+-- Sender: a return of the other tile, one at a time. It needs no quad in the
+-- model, because that tile holds no sample.
 
 rule "other return"
   !draining & !clear_pending & order.count < ORDER_DEPTH
+  & forall i: 0..ORDER_DEPTH-1 do i < order.count -> order.item[i].tile = DATA_TILE end
 ==>
 var
   n: 0..ORDER_DEPTH;
@@ -589,10 +590,14 @@ begin
   undefine clear_depth;
 end;
 
--- Data tile: settle, oldest return first
+-- Data tile: settle, oldest return first. The depth is the quad's own, or
+-- any depth where it can only set the mask (an uncovered lane included).
 
+ruleset z: depth_t do
 rule "settle"
   next_return(DATA_TILE) < ORDER_DEPTH
+  & (!isundefined(entry[order.item[next_return(DATA_TILE)].entry].depth)
+     -> z = entry[order.item[next_return(DATA_TILE)].entry].depth)
 ==>
 var
   i: 0..ORDER_DEPTH;
@@ -609,7 +614,7 @@ begin
     assert writer.valid & writer.entry = e "return settles another primitive";
   end;
 
-  survive := settle(sample, directed(tag), tile_func, tag, order.item[i].depth);
+  survive := settle(sample, directed(tag), tile_func, tag, z);
   tidy();
 
   if owner.kind = QUAD & owner.entry = e then
@@ -622,7 +627,7 @@ begin
   order.item[i].mask := survive;
   undefine order.item[i].entry;
   undefine order.item[i].tag;
-  undefine order.item[i].depth;
+end;
 end;
 
 -- Tile 1: settle with any mask

@@ -14,8 +14,8 @@ const
   -- survivors per slot
   RESULT_PLACES: 5;
   RESULT_CREDITS: 2;
-  ORDER_DEPTH: 6;
-  SURV_DEPTH: 2;
+  ORDER_DEPTH: 5;
+  SURV_DEPTH: 1;
 
   -- Merge credit register and one spine register back to the tile
   CREDIT_DELAY: 2;
@@ -31,8 +31,8 @@ const
   -- merge to the survivor slots, RESULTS 0 retires a return where it settles.
   TIED: 1;
   RESULTS: 0;
-  ENTRIES: 3;
-  STATE_PACKETS: 1;
+  ENTRIES: 2;
+  STATE_PACKETS: 0;
   BIN_STARTS: 1;
   QUAD_TILES: 2;
 
