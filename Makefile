@@ -178,43 +178,44 @@ $(TILE)/abstract/hsr_tile_tt.lib: $(TILE)/abstract/views.md5
 	$(call run,$(TILE),$(TILE_ENV) CORNERS=tt VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,11_abstract_tt)
 
 # Top stages
+# Every stage times the tiles by their views, so each depends on them.
 $(eval $(call stamp,$(TOP)/pnr/1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/top_floorplan.tcl,$(TOP_ENV)))
 $(TOP)/pnr/1_floorplan.odb: $(TOP)/pnr/1_floorplan.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/top_floorplan.tcl,1_floorplan)
 
-$(eval $(call stamp,$(TOP)/pnr/2_scan,$(TOP)/pnr/1_floorplan.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/scan_swap.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/2_scan,$(TOP)/pnr/1_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/scan_swap.tcl,$(TOP_ENV)))
 $(TOP)/pnr/2_scan.odb: $(TOP)/pnr/2_scan.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/scan_swap.tcl,2_scan)
 
-$(eval $(call stamp,$(TOP)/pnr/3_pdn,$(TOP)/pnr/2_scan.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/top_pdn.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/3_pdn,$(TOP)/pnr/2_scan.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/top_pdn.tcl,$(TOP_ENV)))
 $(TOP)/pnr/3_pdn.odb: $(TOP)/pnr/3_pdn.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/top_pdn.tcl,3_pdn)
 
-$(eval $(call stamp,$(TOP)/pnr/4_gpl,$(TOP)/pnr/3_pdn.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/4_gpl,$(TOP)/pnr/3_pdn.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/4_gpl.odb: $(TOP)/pnr/4_gpl.md5
 	$(call run,$(TOP),$(TOP_ENV) PLACE_STEP=global,flow/place.tcl,4_gpl)
 
-$(eval $(call stamp,$(TOP)/pnr/4_stitch,$(TOP)/pnr/4_gpl.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/scan_stitch.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/4_stitch,$(TOP)/pnr/4_gpl.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/scan_stitch.tcl,$(TOP_ENV)))
 $(TOP)/pnr/4_stitch.odb: $(TOP)/pnr/4_stitch.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/scan_stitch.tcl,4_stitch)
 
-$(eval $(call stamp,$(TOP)/pnr/5_place,$(TOP)/pnr/4_stitch.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/5_place,$(TOP)/pnr/4_stitch.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/5_place.odb: $(TOP)/pnr/5_place.md5
 	$(call run,$(TOP),$(TOP_ENV) PLACE_STEP=detailed,flow/place.tcl,5_place)
 
-$(eval $(call stamp,$(TOP)/pnr/6_cts,$(TOP)/pnr/5_place.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/cts.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/6_cts,$(TOP)/pnr/5_place.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/cts.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/6_cts.odb: $(TOP)/pnr/6_cts.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/cts.tcl,6_cts)
 
-$(eval $(call stamp,$(TOP)/pnr/7_grt,$(TOP)/pnr/6_cts.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/7_grt,$(TOP)/pnr/6_cts.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/7_grt.odb: $(TOP)/pnr/7_grt.md5
 	$(call run,$(TOP),$(TOP_ENV) ROUTE_STEP=global,flow/route.tcl,7_grt)
 
-$(eval $(call stamp,$(TOP)/pnr/8_route,$(TOP)/pnr/7_grt.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/8_route,$(TOP)/pnr/7_grt.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/8_route.odb: $(TOP)/pnr/8_route.md5
 	$(call run,$(TOP),$(TOP_ENV) ROUTE_STEP=detailed,flow/route.tcl,8_route)
 
-$(eval $(call stamp,$(TOP)/pnr/9_final,$(TOP)/pnr/8_route.odb $(TOP_SDC) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/9_final,$(TOP)/pnr/8_route.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/9_final.odb $(TOP)/pnr/9_final.def $(TOP)/pnr/9_final.v &: $(TOP)/pnr/9_final.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/finish.tcl,9_final)
 

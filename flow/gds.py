@@ -50,29 +50,18 @@ empty = sorted({layout.cell(index).name for index in top.called_cells() if layou
 if empty:
     sys.exit(f"cells without a layout: {' '.join(empty)}")
 
-
-def same_drawing(first, second):
-    for layer in layout.layer_indexes():
-        difference = db.Region(first.begin_shapes_rec(layer)) ^ db.Region(second.begin_shapes_rec(layer))
-        if not difference.is_empty():
-            return False
-    return True
-
-
-# Vias read twice
-# A block's GDS brings its own via cells, and the reader renames those that
-# meet a via of this level (VIA_VIA12$1). Where both are drawn alike, the
-# copy gives way to this level's cell. Any other clash stops the merge.
-for index in list(top.called_cells()):
+# Via cells
+# The reader makes a cell of each via of the DEF (VIA_VIA12). A block's
+# GDS brings its own of the same names, so each level's vias take the
+# level's name in front, and a parent never meets a clash.
+for index in top.called_cells():
     cell = layout.cell(index)
-    if "$" not in cell.name:
-        continue
-    original = layout.cell(cell.name.split("$")[0])
-    if original is None or not same_drawing(original, cell):
-        sys.exit(f"cell {cell.name} clashes with a cell of another layout")
-    for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = original.cell_index()
-    layout.delete_cell(index)
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{top.name}_{cell.name}"
+
+clashes = sorted(layout.cell(index).name for index in top.called_cells() if "$" in layout.cell(index).name)
+if clashes:
+    sys.exit(f"cells read twice under one name: {' '.join(clashes[:10])}")
 
 names = [layout.cell(index).name for index in top.called_cells()]
 

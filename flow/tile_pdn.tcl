@@ -13,19 +13,21 @@ set_voltage_domain -power VDD -ground VSS
 # The tile's share of the drop is 0.5% of the rail, fed at its M6 pins.
 # At 2 W/mm2 and 0.63 V the tile draws 3.2 uA/um2. A strap that feeds a
 # strip of width p with distributed current drops J p r L^2 / 8 over the
-# span L between its own feeds. With both nets at a pitch of 8.64 um:
-#   M5 straps of 0.12 um (3.9 ohm/um) between M6 straps: 1.0 mV
-#   M1 and M2 rails in parallel (28 ohm/um) between M5 straps: 0.4 mV
-#   one V2 to V4 stack (46 ohm) at each rail crossing, 15 uA: 0.7 mV
-# That is 2.1 mV, 0.34% of 0.63 V, which leaves room for hot spots above
-# the average density. The pitch is 180 M5 and 135 M6 tracks, and the
-# straps take about 4% of those tracks.
+# span L between its own feeds. With both nets at a pitch of 4.32 um on M5
+# and 8.64 um on M6:
+#   M5 straps of 0.12 um (3.9 ohm/um) between M6 straps: 0.5 mV
+#   M1 and M2 rails in parallel (28 ohm/um) between M5 straps: 0.1 mV
+#   one V2 to V4 stack (46 ohm) at each rail crossing, 7.5 uA: 0.35 mV
+# That is about 1 mV, 0.15% of 0.63 V. The first routed tile, with M5 at
+# the M6 pitch, read 0.55% at its worst spot in sign-off, so M5 now runs
+# at half the M6 pitch. The M5 straps take about 9% of the M5 tracks, and
+# the M6 straps about 4% of M6.
 set pitch 8.64
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $pitch -offset [expr {$pitch / 4}] \
-    -spacing [expr {$pitch / 2 - 0.12}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch [expr {$pitch / 2}] -offset [expr {$pitch / 8}] \
+    -spacing [expr {$pitch / 4 - 0.12}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $pitch -offset [expr {$pitch / 4}] \
     -spacing [expr {$pitch / 2 - 0.288}]
 add_pdn_connect -grid core -layers {M1 M2}

@@ -22,10 +22,14 @@ set_voltage_domain -power VDD -ground VSS
 # That is 4.1 mV, 0.65% of 0.63 V. The margin to 1.9% covers the pad model
 # and uneven power, which the grid analysis at sign-off settles.
 # M6 straps stay sparse in the spine, whose bus wires run on M4 and M6.
+# The first routed tops read their worst drop, 2.1% and more, along the
+# dense spine and at its ends. M5, of whose tracks the top's signals use
+# 4%, therefore runs at 4.32 um as in the tile, which shortens the rails
+# between straps.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 8.64 -offset 2.16 -spacing 4.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 4.32 -offset 1.08 -spacing 2.04
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 17.28 -offset 4.32 -spacing 8.352
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.24 -offset 2.56 -spacing 4.576
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 8.0 -offset 2.0 -spacing 2.4
@@ -56,16 +60,21 @@ pdngen -dont_add_pins
 
 # Bumps
 # A bump every 50 um over the die, VDD and VSS alternating, centred on the
-# die. Each pad is 16 um square, and its block pins are the pieces of its
-# own net's M9 straps under it, so that sign-off feeds each net over the
-# pad area. The same feeds go to bumps.toml as points for power.sources.
+# die. The grid takes the rows and columns it needs to come within half a
+# pitch of every edge, 8 x 4 on this die. With whole pitches inside the die
+# alone (7 x 3) the ends of the die, where the intake and the merge sit,
+# were 32 um from the last bumps, and the first routed top read 2.2% of
+# drop there. Each pad is 16 um square, and its block pins are the pieces
+# of its own net's M9 straps under it, so that sign-off feeds each net over
+# the pad area. The same feeds go to bumps.toml as points for
+# power.sources.
 set bump_pitch 50.0
 set pad 16.0
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-set columns [expr {int($die_width / $bump_pitch)}]
-set rows [expr {int($die_height / $bump_pitch)}]
+set columns [expr {int(ceil($die_width / $bump_pitch))}]
+set rows [expr {int(ceil($die_height / $bump_pitch))}]
 set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 set m9 [[[ord::get_db] getTech] findLayer M9]

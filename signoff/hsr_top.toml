@@ -73,53 +73,70 @@ lib = { slow = "$build/hsr_tile/abstract/hsr_tile_ss.lib", typical = "$build/hsr
 # changes.
 [power]
 sources.VDD = [
-    ["M9", 38.432, 44.280], ["M9", 38.432, 48.280], ["M9", 38.432, 52.280],
-    ["M9", 30.432, 44.280], ["M9", 30.432, 48.280], ["M9", 30.432, 52.280],
-    ["M9", 134.432, 44.280], ["M9", 134.432, 48.280], ["M9", 134.432, 52.280],
-    ["M9", 126.432, 44.280], ["M9", 126.432, 48.280], ["M9", 126.432, 52.280],
-    ["M9", 238.432, 44.280], ["M9", 238.432, 48.280], ["M9", 238.432, 52.280],
-    ["M9", 230.432, 44.280], ["M9", 230.432, 48.280], ["M9", 230.432, 52.280],
-    ["M9", 334.432, 44.280], ["M9", 334.432, 48.280], ["M9", 334.432, 52.280],
-    ["M9", 326.432, 44.280], ["M9", 326.432, 48.280], ["M9", 326.432, 52.280],
-    ["M9", 86.432, 94.280], ["M9", 86.432, 98.280], ["M9", 86.432, 102.280],
-    ["M9", 78.432, 94.280], ["M9", 78.432, 98.280], ["M9", 78.432, 102.280],
-    ["M9", 189.968, 94.280], ["M9", 189.968, 98.280], ["M9", 189.968, 102.280],
-    ["M9", 182.432, 94.280], ["M9", 182.432, 98.280], ["M9", 182.432, 102.280],
-    ["M9", 174.768, 94.280], ["M9", 174.768, 98.280], ["M9", 174.768, 102.280],
-    ["M9", 286.432, 94.280], ["M9", 286.432, 98.280], ["M9", 286.432, 102.280],
-    ["M9", 278.432, 94.280], ["M9", 278.432, 98.280], ["M9", 278.432, 102.280],
-    ["M9", 38.432, 144.280], ["M9", 38.432, 148.280], ["M9", 38.432, 152.280],
-    ["M9", 30.432, 144.280], ["M9", 30.432, 148.280], ["M9", 30.432, 152.280],
-    ["M9", 134.432, 144.280], ["M9", 134.432, 148.280], ["M9", 134.432, 152.280],
-    ["M9", 126.432, 144.280], ["M9", 126.432, 148.280], ["M9", 126.432, 152.280],
-    ["M9", 238.432, 144.280], ["M9", 238.432, 148.280], ["M9", 238.432, 152.280],
-    ["M9", 230.432, 144.280], ["M9", 230.432, 148.280], ["M9", 230.432, 152.280],
-    ["M9", 334.432, 144.280], ["M9", 334.432, 148.280], ["M9", 334.432, 152.280],
-    ["M9", 326.432, 144.280], ["M9", 326.432, 148.280], ["M9", 326.432, 152.280]
+    ["M9", 14.432, 19.280], ["M9", 14.432, 23.280], ["M9", 14.432, 27.280],
+    ["M9", 6.432, 19.280], ["M9", 6.432, 23.280], ["M9", 6.432, 27.280],
+    ["M9", 110.432, 19.280], ["M9", 110.432, 23.280], ["M9", 110.432, 27.280],
+    ["M9", 102.432, 19.280], ["M9", 102.432, 23.280], ["M9", 102.432, 27.280],
+    ["M9", 214.432, 19.280], ["M9", 214.432, 23.280], ["M9", 214.432, 27.280],
+    ["M9", 206.432, 19.280], ["M9", 206.432, 23.280], ["M9", 206.432, 27.280],
+    ["M9", 310.432, 19.280], ["M9", 310.432, 23.280], ["M9", 310.432, 27.280],
+    ["M9", 302.432, 19.280], ["M9", 302.432, 23.280], ["M9", 302.432, 27.280],
+    ["M9", 62.432, 69.280], ["M9", 62.432, 73.280], ["M9", 62.432, 77.280],
+    ["M9", 54.432, 69.280], ["M9", 54.432, 73.280], ["M9", 54.432, 77.280],
+    ["M9", 158.432, 69.280], ["M9", 158.432, 73.280], ["M9", 158.432, 77.280],
+    ["M9", 150.432, 69.280], ["M9", 150.432, 73.280], ["M9", 150.432, 77.280],
+    ["M9", 262.432, 69.280], ["M9", 262.432, 73.280], ["M9", 262.432, 77.280],
+    ["M9", 254.432, 69.280], ["M9", 254.432, 73.280], ["M9", 254.432, 77.280],
+    ["M9", 358.432, 69.280], ["M9", 358.432, 73.280], ["M9", 358.432, 77.280],
+    ["M9", 350.432, 69.280], ["M9", 350.432, 73.280], ["M9", 350.432, 77.280],
+    ["M9", 14.432, 119.280], ["M9", 14.432, 123.280], ["M9", 14.432, 127.280],
+    ["M9", 6.432, 119.280], ["M9", 6.432, 123.280], ["M9", 6.432, 127.280],
+    ["M9", 110.432, 119.280], ["M9", 110.432, 123.280], ["M9", 110.432, 127.280],
+    ["M9", 102.432, 119.280], ["M9", 102.432, 123.280], ["M9", 102.432, 127.280],
+    ["M9", 214.432, 119.280], ["M9", 214.432, 123.280], ["M9", 214.432, 127.280],
+    ["M9", 206.432, 119.280], ["M9", 206.432, 123.280], ["M9", 206.432, 127.280],
+    ["M9", 310.432, 119.280], ["M9", 310.432, 123.280], ["M9", 310.432, 127.280],
+    ["M9", 302.432, 119.280], ["M9", 302.432, 123.280], ["M9", 302.432, 127.280],
+    ["M9", 62.432, 169.280], ["M9", 62.432, 173.280], ["M9", 62.432, 177.280],
+    ["M9", 54.432, 169.280], ["M9", 54.432, 173.280], ["M9", 54.432, 177.280],
+    ["M9", 158.432, 169.280], ["M9", 158.432, 173.280], ["M9", 158.432, 177.280],
+    ["M9", 150.432, 169.280], ["M9", 150.432, 173.280], ["M9", 150.432, 177.280],
+    ["M9", 262.432, 169.280], ["M9", 262.432, 173.280], ["M9", 262.432, 177.280],
+    ["M9", 254.432, 169.280], ["M9", 254.432, 173.280], ["M9", 254.432, 177.280],
+    ["M9", 358.432, 169.280], ["M9", 358.432, 173.280], ["M9", 358.432, 177.280],
+    ["M9", 350.432, 169.280], ["M9", 350.432, 173.280], ["M9", 350.432, 177.280]
 ]
 sources.VSS = [
-    ["M9", 89.968, 44.280], ["M9", 89.968, 48.280], ["M9", 89.968, 52.280],
-    ["M9", 82.432, 44.280], ["M9", 82.432, 48.280], ["M9", 82.432, 52.280],
-    ["M9", 74.768, 44.280], ["M9", 74.768, 48.280], ["M9", 74.768, 52.280],
-    ["M9", 186.432, 44.280], ["M9", 186.432, 48.280], ["M9", 186.432, 52.280],
-    ["M9", 178.432, 44.280], ["M9", 178.432, 48.280], ["M9", 178.432, 52.280],
-    ["M9", 289.968, 44.280], ["M9", 289.968, 48.280], ["M9", 289.968, 52.280],
-    ["M9", 282.432, 44.280], ["M9", 282.432, 48.280], ["M9", 282.432, 52.280],
-    ["M9", 274.768, 44.280], ["M9", 274.768, 48.280], ["M9", 274.768, 52.280],
-    ["M9", 34.432, 94.280], ["M9", 34.432, 98.280], ["M9", 34.432, 102.280],
-    ["M9", 26.432, 94.280], ["M9", 26.432, 98.280], ["M9", 26.432, 102.280],
-    ["M9", 138.432, 94.280], ["M9", 138.432, 98.280], ["M9", 138.432, 102.280],
-    ["M9", 130.432, 94.280], ["M9", 130.432, 98.280], ["M9", 130.432, 102.280],
-    ["M9", 234.432, 94.280], ["M9", 234.432, 98.280], ["M9", 234.432, 102.280],
-    ["M9", 226.432, 94.280], ["M9", 226.432, 98.280], ["M9", 226.432, 102.280],
-    ["M9", 338.432, 94.280], ["M9", 338.432, 98.280], ["M9", 338.432, 102.280],
-    ["M9", 330.432, 94.280], ["M9", 330.432, 98.280], ["M9", 330.432, 102.280],
-    ["M9", 89.968, 144.280], ["M9", 89.968, 148.280], ["M9", 89.968, 152.280],
-    ["M9", 82.432, 144.280], ["M9", 82.432, 148.280], ["M9", 82.432, 152.280],
-    ["M9", 74.768, 144.280], ["M9", 74.768, 148.280], ["M9", 74.768, 152.280],
-    ["M9", 186.432, 144.280], ["M9", 186.432, 148.280], ["M9", 186.432, 152.280],
-    ["M9", 178.432, 144.280], ["M9", 178.432, 148.280], ["M9", 178.432, 152.280],
-    ["M9", 289.968, 144.280], ["M9", 289.968, 148.280], ["M9", 289.968, 152.280],
-    ["M9", 282.432, 144.280], ["M9", 282.432, 148.280], ["M9", 282.432, 152.280],
-    ["M9", 274.768, 144.280], ["M9", 274.768, 148.280], ["M9", 274.768, 152.280]
+    ["M9", 58.432, 19.280], ["M9", 58.432, 23.280], ["M9", 58.432, 27.280],
+    ["M9", 50.432, 19.280], ["M9", 50.432, 23.280], ["M9", 50.432, 27.280],
+    ["M9", 162.432, 19.280], ["M9", 162.432, 23.280], ["M9", 162.432, 27.280],
+    ["M9", 154.432, 19.280], ["M9", 154.432, 23.280], ["M9", 154.432, 27.280],
+    ["M9", 258.432, 19.280], ["M9", 258.432, 23.280], ["M9", 258.432, 27.280],
+    ["M9", 250.432, 19.280], ["M9", 250.432, 23.280], ["M9", 250.432, 27.280],
+    ["M9", 362.432, 19.280], ["M9", 362.432, 23.280], ["M9", 362.432, 27.280],
+    ["M9", 354.432, 19.280], ["M9", 354.432, 23.280], ["M9", 354.432, 27.280],
+    ["M9", 10.432, 69.280], ["M9", 10.432, 73.280], ["M9", 10.432, 77.280],
+    ["M9", 2.432, 69.280], ["M9", 2.432, 73.280], ["M9", 2.432, 77.280],
+    ["M9", 114.432, 69.280], ["M9", 114.432, 73.280], ["M9", 114.432, 77.280],
+    ["M9", 106.432, 69.280], ["M9", 106.432, 73.280], ["M9", 106.432, 77.280],
+    ["M9", 210.432, 69.280], ["M9", 210.432, 73.280], ["M9", 210.432, 77.280],
+    ["M9", 202.432, 69.280], ["M9", 202.432, 73.280], ["M9", 202.432, 77.280],
+    ["M9", 314.432, 69.280], ["M9", 314.432, 73.280], ["M9", 314.432, 77.280],
+    ["M9", 306.432, 69.280], ["M9", 306.432, 73.280], ["M9", 306.432, 77.280],
+    ["M9", 58.432, 119.280], ["M9", 58.432, 123.280], ["M9", 58.432, 127.280],
+    ["M9", 50.432, 119.280], ["M9", 50.432, 123.280], ["M9", 50.432, 127.280],
+    ["M9", 162.432, 119.280], ["M9", 162.432, 123.280], ["M9", 162.432, 127.280],
+    ["M9", 154.432, 119.280], ["M9", 154.432, 123.280], ["M9", 154.432, 127.280],
+    ["M9", 258.432, 119.280], ["M9", 258.432, 123.280], ["M9", 258.432, 127.280],
+    ["M9", 250.432, 119.280], ["M9", 250.432, 123.280], ["M9", 250.432, 127.280],
+    ["M9", 362.432, 119.280], ["M9", 362.432, 123.280], ["M9", 362.432, 127.280],
+    ["M9", 354.432, 119.280], ["M9", 354.432, 123.280], ["M9", 354.432, 127.280],
+    ["M9", 10.432, 169.280], ["M9", 10.432, 173.280], ["M9", 10.432, 177.280],
+    ["M9", 2.432, 169.280], ["M9", 2.432, 173.280], ["M9", 2.432, 177.280],
+    ["M9", 114.432, 169.280], ["M9", 114.432, 173.280], ["M9", 114.432, 177.280],
+    ["M9", 106.432, 169.280], ["M9", 106.432, 173.280], ["M9", 106.432, 177.280],
+    ["M9", 210.432, 169.280], ["M9", 210.432, 173.280], ["M9", 210.432, 177.280],
+    ["M9", 202.432, 169.280], ["M9", 202.432, 173.280], ["M9", 202.432, 177.280],
+    ["M9", 314.432, 169.280], ["M9", 314.432, 173.280], ["M9", 314.432, 177.280],
+    ["M9", 306.432, 169.280], ["M9", 306.432, 173.280], ["M9", 306.432, 177.280]
 ]
