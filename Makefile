@@ -74,7 +74,7 @@ GDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile abstract-tile
 .PHONY: floorplan-top scan-top pdn-top gpl-top stitch-top place-top cts-top grt-top route-top final-top gds-top abstract-top
-.PHONY: ci-flow check-floorplan check-floorplan-tile picture-tile picture-top clean FORCE
+.PHONY: ci-flow check-floorplan check-floorplan-tile picture-tile picture-top chains signoff clean FORCE
 FORCE:
 
 floorplan-tile: $(TILE)/pnr/1_floorplan.odb
@@ -262,6 +262,45 @@ picture-tile: $(TILE)/pnr/9_final.def
 picture-top: $(TOP)/pnr/9_final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP)/pnr/9_final.def \
 	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) IMAGE=$(TOP)/reports/9_final.png $(OPENROAD) -no_init -exit flow/picture.tcl
+
+# Scan chain descriptions
+# Written from the final databases into doc/, where they are committed.
+chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb
+	$(STAGE_ENV) DESIGN=hsr_tile CHAIN_DB=$(TILE)/pnr/9_final.odb CHAIN_DESCRIPTION=doc/scan_chains_tile.rst \
+	$(PNR) -threads $(NUM_THREADS) -no_init -exit scripts/chain_description.tcl
+	$(STAGE_ENV) DESIGN=hsr_top CHAIN_DB=$(TOP)/pnr/9_final.odb TILE_CHAIN_DB=$(TILE)/pnr/9_final.odb \
+	CHAIN_DESCRIPTION=doc/scan_chains_top.rst $(PNR) -threads $(NUM_THREADS) -no_init -exit scripts/chain_description.tcl
+
+# Sign-off of both levels from this build
+# The tile's whole run comes first, because the top's level check reads its
+# verdict. The shift and hot-column runs judge power and IR drop only, since
+# every other check is the same as in the whole run, and pass only with
+# nothing open. A failing run does not stop the others, and the target fails
+# at the end.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top reset-x-check
+
+signoff: $(TILE_GDS) $(TILE_VIEWS) $(TOP_GDS)
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	for run in "signoff/hsr_tile.toml hsr_tile" \
+	           "signoff/hsr_tile-shift.toml hsr_tile-shift --only power,ir" \
+	           "signoff/hsr_tile-hotcolumn.toml hsr_tile-hotcolumn --only power,ir" \
+	           "signoff/hsr_top.toml hsr_top" \
+	           "signoff/hsr_top-shift.toml hsr_top-shift --only power,ir" \
+	           "signoff/hsr_top-hotcolumn.toml hsr_top-hotcolumn --only power,ir"; do \
+	  set -- $$run; config=$$1; name=$$2; shift 2; \
+	  signoff run $$config -D build=$(BUILD) --out $(SIGNOFF_OUT)/$$name "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$name.log; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$name.log | grep -v -E 'open:|failed:' | grep -q -E '^SIGNOFF (PASS|PARTIAL)' \
+	    || failed="$$failed $$name"; \
+	done; \
+	for check in check-ir-sum $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 && echo "$$check passed" \
+	    || { echo "$$check FAILED, log in $(SIGNOFF_OUT)/$$check.log"; failed="$$failed $$check"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and script passed"
 
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/checks

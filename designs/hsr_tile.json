@@ -57,7 +57,7 @@
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile0"
+    "instance": "dut.u_tile2"
   },
   "spec": "doc/specification.rst",
   "model": "model/hsr_ref.sv",

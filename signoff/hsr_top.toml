@@ -39,11 +39,13 @@ modes = ["func", "capture"]
 input_pct = [0.0, 10.0]
 output_pct = [0.0, 10.0]
 
+# The tiles' scan inputs are tied low in the RTL and joined to the chains in
+# the layout. A tile reads them only while its scan_en is high.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan, and the chains are stitched after placement"
+reason = "flops become scan flops after the floorplan, and the chains, which enter every tile at its scan inputs, are stitched after placement"
 
 # Reset
 [[crossing]]
@@ -65,6 +67,7 @@ name = "hsr_tile"
 lef = "$build/hsr_tile/abstract/hsr_tile.lef"
 gds = "$build/hsr_tile/gds/hsr_tile.gds"
 lib = { slow = "$build/hsr_tile/abstract/hsr_tile_ss.lib", typical = "$build/hsr_tile/abstract/hsr_tile_tt.lib", fast = "$build/hsr_tile/abstract/hsr_tile_ff.lib" }
+report = "$build/signoff/hsr_tile/report.json"
 
 # Supply
 # The feed points lie on the M9 straps under each bump's 16 um pad, three

@@ -1,0 +1,8 @@
+# Reconciler tile in scan shift, for power and IR drop with the shift run's activity
+include = "signoff/hsr_tile.toml"
+
+[power]
+mode = "shift"
+workload = "test=shift"
+from_ns = "shift_from_ns"
+to_ns = "shift_to_ns"
