@@ -16,9 +16,10 @@ CHECK_TOP_SPEF ?= $(BUILD)/hsr_top/pnr/9_final.spef
 HIERARCHY_ENV = TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF)
 
-# Sign-off reports with the IR drop of each level, functional and shift
+# Sign-off reports with the IR drop of each level, functional, shift and hot column
 IR_FUNC_REPORTS ?= $(BUILD)/signoff/hsr_tile/report.json $(BUILD)/signoff/hsr_top/report.json
 IR_SHIFT_REPORTS ?= $(BUILD)/signoff/hsr_tile-shift/report.json $(BUILD)/signoff/hsr_top-shift/report.json
+IR_HOT_REPORTS ?= $(BUILD)/signoff/hsr_tile-hotcolumn/report.json $(BUILD)/signoff/hsr_top-hotcolumn/report.json
 
 # Lower limits for a run that must fail, such as CLOCK_LIMITS="TILE_SKEW_PS=10"
 CLOCK_LIMITS ?=
@@ -44,14 +45,16 @@ check-flat-timing: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 
 # IR drop of the two levels added up
 check-ir-sum:
-	$(PYTHON_EXE) scripts/ir_sum.py --func $(IR_FUNC_REPORTS) --shift $(IR_SHIFT_REPORTS)
+	$(PYTHON_EXE) scripts/ir_sum.py --func $(IR_FUNC_REPORTS) --shift $(IR_SHIFT_REPORTS) --hotcolumn $(IR_HOT_REPORTS)
 
 # Each check above failing on purpose: faults in copies of the placed or
-# routed databases, and made-up IR reports whose drops add up too high
+# routed databases, and made-up IR reports whose drops add up too high or
+# whose power comes from the wrong run
 test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
 	$(CHECK_ENV) PNR="$(PNR)" TILE_DIR=$(BUILD)/hsr_tile/pnr TOP_DIR=$(BUILD)/hsr_top/pnr OUT=$(CHECKS_OUT)/faults \
 		TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_MAX_LAYER=$(TILE_MAX_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
 		tests/checks/floorplan_faults.sh
 	! $(PYTHON_EXE) scripts/ir_sum.py \
 		--func tests/cases/ir_sum/hsr_tile/report.json tests/cases/ir_sum/hsr_top/report.json \
-		--shift tests/cases/ir_sum/hsr_tile-shift/report.json tests/cases/ir_sum/hsr_top-shift/report.json
+		--shift tests/cases/ir_sum/hsr_tile-shift/report.json tests/cases/ir_sum/hsr_top-shift/report.json \
+		--hotcolumn tests/cases/ir_sum/hsr_tile-hotcolumn/report.json tests/cases/ir_sum/hsr_top-hotcolumn/report.json

@@ -54,7 +54,8 @@ def level_drop(path, level, activity):
     else:
         run, mode = stated
         shift = "shift" in run or mode == "shift"
-        if shift != (activity == "shift"):
+        hot = "hotcolumn" in run
+        if shift != (activity == "shift") or hot != (activity == "hotcolumn"):
             print(f"FAIL {activity} {level}: {path} has the power of the run {run} in mode {mode}")
             return None
     print(f"     {activity} {level}: {drop:.3f}% in {path}")
@@ -67,10 +68,13 @@ def main():
                         help="reports of the runs with functional activity")
     parser.add_argument("--shift", nargs=2, required=True, metavar=("TILE", "TOP"),
                         help="reports of the runs with shift activity")
+    parser.add_argument("--hotcolumn", nargs=2, required=True, metavar=("TILE", "TOP"),
+                        help="reports of the runs with one column fully busy")
     arguments = parser.parse_args()
 
     failed = 0
-    for activity, paths in (("func", arguments.func), ("shift", arguments.shift)):
+    for activity, paths in (("func", arguments.func), ("shift", arguments.shift),
+                            ("hotcolumn", arguments.hotcolumn)):
         drops = [level_drop(path, level, activity) for path, level in zip(paths, ("hsr_tile", "hsr_top"))]
         if None in drops:
             failed += 1

@@ -3,6 +3,8 @@ include = "signoff/hsr_tile.toml"
 
 [power]
 mode = "shift"
-workload = "test=shift"
+# The shift run holds clk low and runs the scan clocks at 4 ns, the
+# period that the shift mode signs off.
+workload = "test=shift +period_ns=4.0"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"

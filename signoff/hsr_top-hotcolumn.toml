@@ -3,3 +3,8 @@ include = "signoff/hsr_top.toml"
 
 [power]
 workload = "test=hotcolumn"
+
+# Every tile is given the power of a hot-column tile, from the tile's own
+# hot-column run, although only u_tile2 and u_tile6 are that busy. This
+# overstates the idle tiles' current, so the drop is a bound.
+macro_mw.hsr_tile = 8.64

@@ -3,6 +3,12 @@ include = "signoff/hsr_top.toml"
 
 [power]
 mode = "shift"
-workload = "test=shift"
+# The shift run holds clk low and runs the scan clocks at 4 ns, the
+# period that the shift mode signs off.
+workload = "test=shift +period_ns=4.0"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"
+
+# Each tile draws its own shift power, from the tile's shift run, in place
+# of its functional power.
+macro_mw.hsr_tile = 8.31
