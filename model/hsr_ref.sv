@@ -113,6 +113,7 @@ package hsr_ref_pkg;
     logic [3:0] mask = '0;
     int quad_id = -1;
     int direction = 0;
+    bit older = 1'b0;
     logic [2:0] func = '0;
     int survivor_edge = -1;
   endclass
@@ -158,6 +159,11 @@ package hsr_ref_pkg;
     logic [1:0] sstate [TILES][QUADS][4];
     int last_update [TILES][QUADS][4];
     int last_settle [TILES][QUADS][4];
+    int last_settle_ret [TILES][QUADS][4];
+    string last_settle_kind [TILES][QUADS][4];
+    int tag_writer [TILES][QUADS][4];
+    int latest_settle;
+    int latest_bin_issue;
 
     // Function state of each tile
     logic [2:0] tile_func [TILES];
@@ -217,6 +223,7 @@ package hsr_ref_pkg;
     int maybe_tile [TILES];
     int maybe_surv;
     int survivors_out_before;
+    int taken_before [2];
 
     int errors;
     int error_limit = 1;
@@ -260,6 +267,9 @@ package hsr_ref_pkg;
         sstate[t][q][l] = ST_RESOLVED;
         last_update[t][q][l] = -100;
         last_settle[t][q][l] = -100;
+        last_settle_ret[t][q][l] = -1;
+        last_settle_kind[t][q][l] = "";
+        tag_writer[t][q][l] = -1;
       end
       for (int t = 0; t < TILES; t++) begin
         tile_func[t] = FUNC_LESS;
@@ -303,6 +313,10 @@ package hsr_ref_pkg;
       maybe_ptr = 0;
       maybe_surv = 0;
       survivors_out_before = 0;
+      taken_before[0] = 0;
+      taken_before[1] = 0;
+      latest_settle = -100;
+      latest_bin_issue = -100;
     endfunction
 
     // One rising edge
@@ -440,11 +454,13 @@ package hsr_ref_pkg;
       st = sstate[r.tile][r.index][l];
       tag_match = stag[r.tile][r.index][l] == r.tag;
       survive = 1'b0;
+      last_settle_kind[r.tile][r.index][l] = "unchanged";
       if (st == ST_PENDING && tag_match) begin
         sstate[r.tile][r.index][l] = ST_RESOLVED;
         zmin[r.tile][r.index][l] = z;
         zmax[r.tile][r.index][l] = z;
         survive = 1'b1;
+        last_settle_kind[r.tile][r.index][l] = "depth";
         hit("settle_pending");
       end
       else if (st == ST_CONTESTED && tag_match && r.direction == TOWARD_LESS) begin
@@ -453,6 +469,7 @@ package hsr_ref_pkg;
         zmin[r.tile][r.index][l] = test ? z : hi;
         zmax[r.tile][r.index][l] = test ? z : hi;
         survive = test;
+        last_settle_kind[r.tile][r.index][l] = test ? "depth" : "high";
         hit(test ? "settle_less_pass" : "settle_less_fail");
         if (z == hi) hit("settle_tie");
         if (r.func == FUNC_LEQUAL) hit("settle_lequal");
@@ -463,6 +480,7 @@ package hsr_ref_pkg;
         zmin[r.tile][r.index][l] = test ? z : lo;
         zmax[r.tile][r.index][l] = test ? z : lo;
         survive = test;
+        last_settle_kind[r.tile][r.index][l] = test ? "depth" : "low";
         hit(test ? "settle_greater_pass" : "settle_greater_fail");
         if (z == lo) hit("settle_tie");
         if (r.func == FUNC_GEQUAL) hit("settle_gequal");
@@ -471,6 +489,9 @@ package hsr_ref_pkg;
         sstate[r.tile][r.index][l] = ST_AMBIGUOUS;
         survive = (lo <= z) && (z <= hi);
         hit("settle_undirected");
+        if (r.older && func_class(owner.func) != TOWARD_NONE && func_class(r.func) != TOWARD_NONE &&
+            func_class(owner.func) != func_class(r.func))
+          hit("undirected_across_class");
       end
       else if (st == ST_AMBIGUOUS) begin
         survive = (lo <= z) && (z <= hi);
@@ -478,7 +499,10 @@ package hsr_ref_pkg;
         if (survive && !owner.coverage[l]) hit("uncovered_lane_survives");
         if (tag_match && !owner.coverage[l]) hit("ambiguous_stale_tag_match");
       end
+      else if (st == ST_RESOLVED && tag_match && tag_writer[r.tile][r.index][l] >= 0 && tag_writer[r.tile][r.index][l] != r.quad_id)
+        hit("stale_tag_resolved");
       last_settle[r.tile][r.index][l] = now;
+      last_settle_ret[r.tile][r.index][l] = r.id;
       check_interval(r.tile, r.index, l, $sformatf("return %0d", r.id));
       return survive;
     endfunction
@@ -495,6 +519,7 @@ package hsr_ref_pkg;
       r.mask = mask;
       r.settled = 1'b1;
       r.settle_edge = now;
+      latest_settle = now;
       owner.ret_state = 2;
       owner.ret_mask = mask;
       if (mask != 4'b0000) survivors.push_back(r.id);
@@ -521,9 +546,29 @@ package hsr_ref_pkg;
       lo = zmin[d.tile][d.index][l];
       hi = zmax[d.tile][d.index][l];
       st = sstate[d.tile][d.index][l];
-      if (last_settle[d.tile][d.index][l] == now) hit("quad_meets_return");
+      if (last_settle[d.tile][d.index][l] == now) begin
+        ret_record met;
+        logic [9:0] ahead;
+        met = rets[last_settle_ret[d.tile][d.index][l]];
+        ahead = d.tag - met.tag;
+        hit("quad_meets_return");
+        hit({"quad_meets_return_", last_settle_kind[d.tile][d.index][l]});
+        if (last_settle_kind[d.tile][d.index][l] != "unchanged")
+          hit($sformatf("quad_meets_settled_tile%0d_lane%0d", d.tile, l));
+        if (ahead >= 10'd512) hit("quad_beyond_window_meets_return");
+      end
       if (last_update[d.tile][d.index][l] == now - 1) hit("quad_after_quad");
       if (last_settle[d.tile][d.index][l] == now - 1) hit("quad_after_return");
+
+      // A quad with the 10-bit tag of a return that has just settled here, from a primitive 1,024 later
+      if (last_settle_ret[d.tile][d.index][l] >= 0 && last_settle[d.tile][d.index][l] >= now - 3) begin
+        ret_record met;
+        met = rets[last_settle_ret[d.tile][d.index][l]];
+        if (met.tag == d.tag && met.quad_id != d.id) begin
+          hit("alias_quad_after_return");
+          if (!quads[met.quad_id].coverage[l]) hit("alias_quad_after_uncovered_return");
+        end
+      end
 
       case (d.func)
         FUNC_LESS: begin
@@ -594,6 +639,7 @@ package hsr_ref_pkg;
         zmin[d.tile][d.index][l] = a;
         zmax[d.tile][d.index][l] = b;
         stag[d.tile][d.index][l] = d.tag;
+        tag_writer[d.tile][d.index][l] = d.id;
         hit("quad_accept");
       end
       else begin
@@ -601,6 +647,7 @@ package hsr_ref_pkg;
         zmin[d.tile][d.index][l] = next_lo;
         zmax[d.tile][d.index][l] = next_hi;
         stag[d.tile][d.index][l] = d.tag;
+        tag_writer[d.tile][d.index][l] = d.id;
         hit(next_state == ST_CONTESTED ? "quad_contested" : "quad_ambiguous");
       end
       exact.apply(d.tile, d.index, l, d.func, d.exact[24 * l +: 24], d.id);
@@ -637,12 +684,14 @@ package hsr_ref_pkg;
       check_visible("end of bin");
       foreach (rets[i])
         if (!rets[i].settled) fail($sformatf("return %0d accepted at edge %0d has not settled when the clear lands", i, rets[i].accept_edge));
+      if (latest_settle == now - 2) hit("clear_two_after_settle");
       foreach (zmin[t, q, l]) begin
         zmin[t][q][l] = value;
         zmax[t][q][l] = value;
         stag[t][q][l] = '0;
         sstate[t][q][l] = ST_RESOLVED;
         last_update[t][q][l] = now;
+        tag_writer[t][q][l] = -1;
       end
       exact.clear(value);
       hit("clear");
@@ -810,6 +859,7 @@ package hsr_ref_pkg;
           origin_x = d[125:110];
           origin_y = d[109:94];
           origin_known = 1'b1;
+          latest_bin_issue = now;
           add_event(now + 3, EV_CLEAR, 0, d[23:0]);
         end
         default: hit("kind3");
@@ -835,9 +885,11 @@ package hsr_ref_pkg;
       age = change_tag[t] - r.tag;
       if (change_held[t] && age >= 10'd1 && age <= 10'd511) begin
         r.direction = TOWARD_NONE;
+        r.older = 1'b1;
         hit("return_older_than_change");
       end
       else r.direction = func_class(tile_func[t]);
+      if (now - latest_bin_issue == 7) hit("return_issue_7_after_bin");
       add_event(now + 4, EV_SETTLE, r.id, '0);
     endfunction
 
@@ -939,6 +991,7 @@ package hsr_ref_pkg;
       int total_min;
       bit must_high;
       bit must_low;
+      int held;
       in_sync = (now - last_reset <= 2);
 
       rast_expect = (in_sync || (rast_count_before + int'(s.rast_ready[0]) - int'(rast_finished_now) > 1)) ? 0 : 1;
@@ -974,6 +1027,20 @@ package hsr_ref_pkg;
       end
       total_max = accepted_before - sure_ptr;
       total_min = accepted_before - (maybe_ptr > sure_ptr ? maybe_ptr : sure_ptr);
+
+      // A survivor that would be the fifth untaken one on its slot has not retired, and no
+      // return after it has either, because each slot queue holds SURV_FIFO_DEPTH
+      held = 0;
+      for (int slot = 0; slot < 2; slot++) begin
+        int k;
+        k = 2 * (taken_before[slot] + SURV_FIFO_DEPTH) + slot;
+        if (k < survivors.size()) begin
+          if (survivors[k] < accepted_before && accepted_before - survivors[k] > held) held = accepted_before - survivors[k];
+        end
+      end
+      if (held > ORDER_DEPTH) fail($sformatf("%0d returns held in an order queue of %0d", held, ORDER_DEPTH));
+      if (held == ORDER_DEPTH) hit("order_queue_full");
+      if (held > total_min) total_min = held;
       if (ORDER_DEPTH - total_max < 4) must_high = 1'b0;
       if (ORDER_DEPTH - total_min < 4) must_low = 1'b1;
       if (!ret_queue_ok || must_low) ret_expect = 0;
@@ -982,6 +1049,7 @@ package hsr_ref_pkg;
 
       accepted_before = rets.size();
       accepted_tile_before = accepted_tile_now;
+      taken_before = taken;
     endfunction
 
     // Nothing left in flight

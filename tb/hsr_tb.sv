@@ -84,9 +84,14 @@ module hsr_tb;
     int ret_extra [2];
     int ret_slot [2];
     int ret_hold_prim [2];
+    int ret_group [2];
+    string ret_mark [2];
+    string mark;
     int not_before;
     int after_ret_prim;
     int after_gap;
+    int after_prev;
+    bit quiet;
 
     function new();
       for (int i = 0; i < 2; i++) begin
@@ -97,10 +102,15 @@ module hsr_tb;
         ret_extra[i] = 0;
         ret_slot[i] = -1;
         ret_hold_prim[i] = -1;
+        ret_group[i] = -1;
+        ret_mark[i] = "";
       end
+      mark = "";
       not_before = 0;
       after_ret_prim = -1;
       after_gap = 0;
+      after_prev = 0;
+      quiet = 1'b0;
     endfunction
   endclass
 
@@ -115,6 +125,8 @@ module hsr_tb;
     int bin;
     int slot;
     int hold_prim;
+    int group;
+    string mark;
   endclass
 
   typedef struct {
@@ -170,6 +182,10 @@ module hsr_tb;
   bit newest_known = 1'b0;
   int ret_edge_of_prim [int];
   int ret_id_of_quad [int];
+  int last_rast_accept = -100;
+  int group_size [int];
+  int next_group = 0;
+  int mark_edge [string];
   int recent_prim [$];
   int recent_edge [$];
   expectation_t expectations [$];
@@ -384,6 +400,46 @@ module hsr_tb;
     expectations.push_back(e);
   endfunction
 
+  function automatic int new_group(int size);
+    group_size[next_group] = size;
+    return next_group++;
+  endfunction
+
+  function automatic logic [127:0] outside_quad(int prim);
+    logic [7:0] x;
+    logic [7:0] y;
+    x = gen_x[7:0] - 8'd1;
+    y = gen_y[7:0] - 8'd1;
+    return quad_packet(x, y, prim[9:0], 4'hF, random_lanes());
+  endfunction
+
+  // A quad outside the bin, which moves the newest tag and needs no return
+  function automatic void put_outside(rast_item it, int slot, int prim);
+    it.present[slot] = 1'b1;
+    it.data[slot] = outside_quad(prim);
+    it.prim[slot] = prim;
+  endfunction
+
+  // Acceptance edges of the marked packets, relative to the first mark, as a trace gives them
+  function automatic void check_trace(string name, string marks [$], int offsets [$]);
+    foreach (marks[i]) begin
+      if (!mark_edge.exists(marks[i])) begin
+        fail($sformatf("case %s not reached: %s was never accepted", name, marks[i]));
+        return;
+      end
+    end
+    foreach (marks[i]) begin
+      int offset;
+      offset = mark_edge[marks[i]] - mark_edge[marks[0]];
+      if (offset != offsets[i]) begin
+        fail($sformatf("case %s: %s accepted at edge %0d, %0d after %s, where the trace needs %0d",
+                       name, marks[i], mark_edge[marks[i]], offset, marks[0], offsets[i]));
+        return;
+      end
+    end
+    model.hit(name);
+  endfunction
+
   // Rule 2 binds quads up to two edges after a return's acceptance
   function automatic int oldest_outstanding();
     int oldest;
@@ -415,6 +471,8 @@ module hsr_tb;
     int oldest;
     bit has_bin;
     if (edge_count + 1 < it.not_before) return 1'b0;
+    if (edge_count + 1 < last_rast_accept + it.after_prev) return 1'b0;
+    if (it.quiet && (pending.size() > 0 || ret_showing)) return 1'b0;
     if (it.after_ret_prim >= 0) begin
       if (it.after_gap == 0) begin
         if (!shown_has_return(it.after_ret_prim) && !ret_edge_of_prim.exists(it.after_ret_prim)) return 1'b0;
@@ -466,9 +524,8 @@ module hsr_tb;
     int candidates [$];
     int a;
     int b;
-    ret_item first;
-    ret_item second;
-    foreach (pending[i]) if (ret_eligible(pending[i])) candidates.push_back(i);
+    if (choose_group()) return;
+    foreach (pending[i]) if (pending[i].group < 0 && ret_eligible(pending[i])) candidates.push_back(i);
     if (candidates.size() == 0) return;
     if (!chance(ret_percent)) return;
     a = candidates[0];
@@ -493,6 +550,34 @@ module hsr_tb;
         if (candidates.size() > 1) b = candidates[1];
       end
     endcase
+    show_returns(a, b);
+  endfunction
+
+  // A group of returns goes out as one pair, on its own, once every member may be sent
+  function automatic bit choose_group();
+    foreach (pending[i]) begin
+      if (pending[i].group >= 0) begin
+        int members [$];
+        bit ready;
+        ready = 1'b1;
+        foreach (pending[j]) begin
+          if (pending[j].group == pending[i].group) begin
+            members.push_back(j);
+            if (!ret_eligible(pending[j])) ready = 1'b0;
+          end
+        end
+        if (ready && members.size() == group_size[pending[i].group]) begin
+          show_returns(members[0], members.size() > 1 ? members[1] : -1);
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void show_returns(int a, int b);
+    ret_item first;
+    ret_item second;
     first = pending[a];
     second = first;
     if (b >= 0) second = pending[b];
@@ -588,6 +673,8 @@ module hsr_tb;
 
     if (rast_fire) begin
       if (first_accept < 0) first_accept = edge_count;
+      last_rast_accept = edge_count;
+      if (rast_shown.mark != "") mark_edge[rast_shown.mark] = edge_count;
       for (int s = 0; s < 2; s++) begin
         if (rast_shown.present[s]) begin
           logic [127:0] d;
@@ -616,6 +703,8 @@ module hsr_tb;
                   r.bin = bench_bin;
                   r.slot = rast_shown.ret_slot[s];
                   r.hold_prim = rast_shown.ret_hold_prim[s];
+                  r.group = rast_shown.ret_group[s];
+                  r.mark = rast_shown.ret_mark[s];
                   pending.push_back(r);
                 end
               end
@@ -649,6 +738,7 @@ module hsr_tb;
           if (newest_prim - r.prim > 511) fail("sender broke rule 2");
           if (r.bin != bench_bin) fail("sender broke rule 3");
           ret_edge_of_prim[r.prim] = edge_count;
+          if (r.mark != "") mark_edge[r.mark] = edge_count;
           recent_prim.push_back(r.prim);
           recent_edge.push_back(edge_count);
           ret_id_of_quad[(r.prim * TILES + r.tile) * QUADS + r.index] = first_id;
@@ -1198,9 +1288,44 @@ module hsr_tb;
     // Release
     surv_mode = SURV_ALWAYS;
     ret_when_ready = 1'b0;
+    wait_idle(2000, "backpressure release");
+
+    // C6: with the survivor slots blocked, 34 returns leave 26 in the order queue, then two single
+    // returns and two pairs at consecutive edges fill it to the last entry before the ready falls
+    surv_mode = SURV_HOLD;
+    push_bin(16'd500, 16'd20, DEPTH_MAX);
+    for (int k = 0; k < 20; k++) begin
+      rast_item it;
+      int prim;
+      it = new();
+      prim = next_prim++;
+      for (int s = 0; s < 2; s++) begin
+        put_quad(it, s, (2 * k + s) % 8, (2 * k + s) / 8, prim, 4'hF, random_lanes() & {4{24'h7F_FFFF}});
+        expect_mask(prim, (2 * k + s) % 8, (2 * k + s) / 8, 4'hF);
+      end
+      if (k == 17) begin
+        it.quiet = 1'b1;
+        it.ret_group[0] = new_group(1);
+        it.ret_group[1] = new_group(1);
+        it.ret_mark = '{"c6_single_first", "c6_single_second"};
+      end
+      if (k > 17) begin
+        int group;
+        group = new_group(2);
+        it.ret_group = '{group, group};
+        it.ret_mark[0] = (k == 18) ? "c6_pair_first" : "c6_pair_second";
+      end
+      push(it);
+    end
+    wait_returns_sent(600, "the returns of the full order queue could not be sent");
+    wait_edges(8);
+    surv_mode = SURV_ALWAYS;
+
     finish_run();
     require("bin_start_while_ret_ready_low", 1);
     require("ret_ready_low_for_credit", 1);
+    check_trace("C6", '{"c6_single_first", "c6_single_second", "c6_pair_first", "c6_pair_second"}, '{0, 1, 2, 3});
+    require("order_queue_full", 1);
   endtask
 
   task automatic run_funcchange();
@@ -1215,6 +1340,7 @@ module hsr_tb;
     int pl;
     int pg;
     int pf;
+    int c9;
     ret_policy = RET_SPREAD;
 
     // Directed returns that fail their test
@@ -1305,8 +1431,20 @@ module hsr_tb;
       add_random_pairs(urange(4, 10), 1'b0, 0, 4, 4, 40);
     end
 
+    // C9: a GEQUAL quad leaves lane 0 CONTESTED at the clear depth with an exact depth below it,
+    // then a LESS quad on the same tile before its return, which must settle undirected
+    push_state(FUNC_GEQUAL, BOUND_LESS_ONLY);
+    c9 = next_prim++;
+    void'(push_set(6, 9, c9, 4'b0001, lanes(24'h80_0000, 0, 0, 0), lanes(24'h10_0000, 1, 2, 3)));
+    expect_mask(c9, 6, 9, 4'b0000);
+    push_state(FUNC_LESS, BOUND_NONE);
+    c9 = next_prim++;
+    void'(push_set(6, 9, c9, 4'b1110, lanes(0, 24'h60_0000, 24'h60_0000, 24'h60_0000), lanes(24'h10_0000, 24'h60_0000, 24'h60_0000, 24'h60_0000)));
+    expect_mask(c9, 6, 9, 4'b1110);
+
     power_up();
     finish_run();
+    require("undirected_across_class", 1);
     require("function_change", 10);
     require("return_older_than_change", 5);
     require("settle_undirected", 1);
@@ -1324,6 +1462,9 @@ module hsr_tb;
     int q2;
     int q3;
     int q4;
+    int c1;
+    int c2;
+    int c5;
     ret_policy = RET_CONFLICT;
     push_state_bin(FUNC_LESS, BOUND_GREATER_ONLY, 16'd16, 16'd16, DEPTH_MAX);
 
@@ -1379,13 +1520,88 @@ module hsr_tb;
       push(it);
     end
 
+    // C1: two return pairs to tile 0, each split, then a bin start at the next edge. The quads
+    // wait for the bin start ahead of them to issue, so that both pairs are accepted back to back
+    // and their returns come due at consecutive edges.
+    push_bin(16'd16, 16'd16, 24'h80_0000);
+    c1 = next_prim++;
+    for (int k = 0; k < 2; k++) begin
+      int group;
+      group = new_group(2);
+      it = new();
+      put_quad_set(it, 0, 0, 2 * k, c1, 4'hF, {4{24'h60_0000}}, {4{24'h70_0000}});
+      put_quad_set(it, 1, 0, 2 * k + 1, c1, 4'hF, {4{24'h60_0000}}, {4{24'h70_0000}});
+      it.ret_group = '{group, group};
+      it.ret_mark[0] = (k == 0) ? "c1_returns_first" : "c1_returns_second";
+      if (k == 0) it.after_prev = CLEAR_WAIT + 2;
+      push(it);
+      expect_mask(c1, 0, 2 * k, 4'hF);
+      expect_mask(c1, 0, 2 * k + 1, 4'hF);
+    end
+    it = new();
+    put_bin(it, 0, 16'd16, 16'd16, 24'h80_0000);
+    it.mark = "c1_bin";
+    push(it);
+
+    // C5: the same return pairs, then a quad 1,022 tags on at the first edge rule 2 allows,
+    // on the sample of the last return, so that both land at one edge
+    c5 = next_prim++;
+    for (int k = 0; k < 2; k++) begin
+      int group;
+      group = new_group(2);
+      it = new();
+      put_quad_set(it, 0, 0, 8 + 2 * k, c5, 4'hF, {4{24'h60_0000}}, {4{24'h70_0000}});
+      put_quad_set(it, 1, 0, 9 + 2 * k, c5, 4'hF, {4{24'h60_0000}}, {4{24'h70_0000}});
+      it.ret_group = '{group, group};
+      it.ret_mark[0] = (k == 0) ? "c5_returns_first" : "c5_returns_second";
+      if (k == 0) it.after_prev = CLEAR_WAIT + 2;
+      push(it);
+      expect_mask(c5, 0, 8 + 2 * k, 4'hF);
+      expect_mask(c5, 0, 9 + 2 * k, 4'hF);
+    end
+    it = new();
+    put_outside(it, 0, c5 + 511);
+    it.after_ret_prim = c5;
+    it.after_gap = 2;
+    it.mark = "c5_outside";
+    push(it);
+    it = new();
+    put_quad_set(it, 1, 0, 11, c5 + 1022, 4'hF, {4{24'h68_0000}}, {4{24'h6C_0000}});
+    it.after_ret_prim = c5;
+    it.after_gap = 3;
+    it.mark = "c5_quad";
+    push(it);
+    expect_mask(c5 + 1022, 0, 11, 4'hF);
+
+    // C2: a quad behind three bin starts, one tag past the newest, returned after exactly 20 edges
+    c2 = c5 + 1023;
+    it = new();
+    put_bin(it, 0, 16'd16, 16'd16, 24'h80_0000);
+    put_bin(it, 1, 16'd16, 16'd16, 24'h80_0000);
+    it.mark = "c2_bins";
+    push(it);
+    it = new();
+    put_bin(it, 0, 16'd16, 16'd16, 24'h80_0000);
+    put_quad_set(it, 1, 0, 0, c2, 4'hF, {4{24'h3F_0000}}, {4{24'h40_0000}});
+    it.mark = "c2_quad";
+    it.ret_mark[1] = "c2_return";
+    push(it);
+    expect_mask(c2, 0, 0, 4'hF);
+    next_prim = c2 + 1;
+
     power_up();
     finish_run();
     require("split_tile", 200);
     require("split_return", 100);
     require("split_bin", 1);
     require("bin_behind_slot0", 1);
-    require("return_at_20_after_held_quad", 2);
+    require("return_at_20_after_held_quad", 3);
+    check_trace("C1", '{"c1_returns_first", "c1_returns_second", "c1_bin"}, '{0, 1, 2});
+    check_trace("C5", '{"c5_returns_first", "c5_returns_second", "c5_outside", "c5_quad"}, '{0, 1, 3, 4});
+    check_trace("C2", '{"c2_bins", "c2_quad", "c2_return"}, '{0, 1, 21});
+    require("clear_two_after_settle", 1);
+    require("quad_beyond_window_meets_return", 4);
+    require("return_issue_7_after_bin", 2);
   endtask
 
   // Pairs of primitives on tiles 1 to 4, 6 and 7
@@ -1414,6 +1630,10 @@ module hsr_tb;
     int pw;
     int pw2;
     int pv;
+    int c4;
+    int c7;
+    int c8;
+    int group;
     ret_policy = RET_SPREAD;
     push_state_bin(FUNC_LESS, BOUND_GREATER_ONLY, 16'd100, 16'd100, 24'h80_0000);
 
@@ -1493,17 +1713,120 @@ module hsr_tb;
       bulk_pairs(r + 530);
     end
 
+    // C4, C7 and C8 start from a cleared bin with nothing outstanding
+    push_bin(16'd100, 16'd100, 24'h80_0000);
+
+    // C4: two quads on tile 1, their returns split on one tile 20 edges later, then the quad with
+    // the older one's 10-bit tag at the first edge that rule 2 allows
+    c4 = next_prim;
+    group = new_group(2);
+    it = new();
+    put_quad_set(it, 0, 1, 4, c4, 4'hF, {4{24'h60_0000}}, {4{24'h70_0000}});
+    put_quad_set(it, 1, 1, 5, c4 + 1, 4'hF, {4{24'h60_0000}}, {4{24'h70_0000}});
+    it.ret_group = '{group, group};
+    it.ret_slot = '{1, 0};
+    it.quiet = 1'b1;
+    it.mark = "c4_quads";
+    it.ret_mark[0] = "c4_returns";
+    push(it);
+    it = new();
+    put_outside(it, 0, c4 + 511);
+    it.after_ret_prim = c4;
+    it.mark = "c4_outside_first";
+    push(it);
+    it = new();
+    put_outside(it, 0, c4 + 1022);
+    put_quad_set(it, 1, 1, 4, c4 + 1024, 4'hF, {4{24'h68_0000}}, {4{24'h6C_0000}});
+    it.after_ret_prim = c4;
+    it.after_gap = 3;
+    it.mark = "c4_outside_second";
+    push(it);
+    expect_mask(c4, 1, 4, 4'hF);
+    expect_mask(c4 + 1, 1, 5, 4'hF);
+    expect_mask(c4 + 1024, 1, 4, 4'hF);
+
+    // C7: a quad that leaves lane 0 uncovered, then a LESS quad on that lane with the same 10-bit
+    // tag at the first edge rule 2 allows after the first quad's return
+    c7 = c4 + 1025;
+    it = new();
+    put_quad_set(it, 0, 2, 6, c7, 4'b1110, lanes(0, 24'h60_0000, 24'h60_0000, 24'h60_0000),
+                 lanes(24'h12_3456, 24'h70_0000, 24'h70_0000, 24'h70_0000));
+    it.quiet = 1'b1;
+    it.ret_mark[0] = "c7_return";
+    push(it);
+    it = new();
+    put_outside(it, 0, c7 + 1);
+    push(it);
+    it = new();
+    put_outside(it, 0, c7 + 511);
+    it.after_ret_prim = c7;
+    it.mark = "c7_outside_first";
+    push(it);
+    it = new();
+    put_state(it, 0, FUNC_LESS, BOUND_NONE);
+    it.after_ret_prim = c7;
+    it.after_gap = 1;
+    push(it);
+    it = new();
+    put_outside(it, 0, c7 + 1022);
+    put_quad_set(it, 1, 2, 6, c7 + 1024, 4'b0001, lanes(0, 0, 0, 0), lanes(0, 1, 2, 3));
+    it.after_ret_prim = c7;
+    it.after_gap = 3;
+    it.mark = "c7_outside_second";
+    push(it);
+    expect_mask(c7, 2, 6, 4'b1110);
+    expect_mask(c7 + 1024, 2, 6, 4'b0001);
+
+    // C8: two PENDING samples whose returns lag 511 tags, then quads with the same 10-bit tag that
+    // are killed on lane 0 or leave it uncovered. Their returns must not resolve lane 0 again.
+    c8 = c7 + 1025;
+    group = new_group(2);
+    it = new();
+    put_quad_set(it, 0, 3, 6, c8, 4'b0001, lanes(0, 0, 0, 0), lanes(0, 1, 2, 3));
+    put_quad_set(it, 1, 3, 7, c8, 4'b0001, lanes(0, 0, 0, 0), lanes(0, 1, 2, 3));
+    it.ret_hold_prim = '{c8 + 511, c8 + 511};
+    it.ret_group = '{group, group};
+    it.quiet = 1'b1;
+    it.ret_mark[0] = "c8_returns";
+    push(it);
+    it = new();
+    put_outside(it, 0, c8 + 511);
+    push(it);
+    it = new();
+    put_outside(it, 0, c8 + 1022);
+    put_quad_set(it, 1, 3, 6, c8 + 1024, 4'hF, {4{24'h30_0000}}, {4{24'h30_0000}});
+    it.after_ret_prim = c8;
+    it.after_gap = 3;
+    it.mark = "c8_outside_second";
+    push(it);
+    it = new();
+    put_quad_set(it, 0, 3, 7, c8 + 1024, 4'b1110, {4{24'h30_0000}}, {4{24'h30_0000}});
+    push(it);
+    expect_mask(c8, 3, 6, 4'b0001);
+    expect_mask(c8, 3, 7, 4'b0001);
+    expect_mask(c8 + 1024, 3, 6, 4'b1110);
+    expect_mask(c8 + 1024, 3, 7, 4'b1110);
+    next_prim = c8 + 1025;
+
     power_up();
     finish_run();
-    require("return_lag_511", 4);
+    require("return_lag_511", 6);
     require("ambiguous_stale_tag_match", 2);
     require("uncovered_lane_survives", 1);
     require("tag_wraps", 2);
+    check_trace("C4", '{"c4_quads", "c4_returns", "c4_outside_first", "c4_outside_second"}, '{0, 20, 20, 23});
+    check_trace("C7", '{"c7_return", "c7_outside_first", "c7_outside_second"}, '{0, 0, 3});
+    check_trace("C8", '{"c8_returns", "c8_outside_second"}, '{0, 3});
+    require("alias_quad_after_return", 5);
+    require("alias_quad_after_uncovered_return", 1);
+    require("stale_tag_resolved", 2);
   endtask
 
   task automatic run_origin();
     logic [15:0] xs [5];
     logic [15:0] ys [5];
+    rast_item it;
+    int c3;
     xs = '{16'd300, 16'd250, 16'hFFF8, 16'd1000, 16'h8107};
     ys = '{16'd20, 16'd252, 16'h0123, 16'd500, 16'h40FA};
     ret_policy = RET_SPREAD;
@@ -1555,11 +1878,155 @@ module hsr_tb;
         push(it);
       end
     end
+
+    // C3: four bin starts in six edges, the last with a quad of its bin beside it, whose return
+    // comes 20 edges later and must carry the fourth bin's number
+    it = new();
+    put_bin(it, 0, 16'h1234, 16'h0567, 24'h80_0000);
+    it.mark = "c3_first_bin";
+    push(it);
+    it = new();
+    put_bin(it, 0, 16'h1234, 16'h0567, 24'h80_0000);
+    put_bin(it, 1, 16'h1234, 16'h0567, 24'h80_0000);
+    it.after_prev = 5;
+    it.mark = "c3_two_bins";
+    push(it);
+    it = new();
+    put_bin(it, 0, 16'h1234, 16'h0567, 24'h80_0000);
+    c3 = next_prim++;
+    put_quad(it, 1, 2, 5, c3, 4'hF, {4{24'h40_0000}});
+    it.mark = "c3_quad";
+    it.ret_mark[1] = "c3_return";
+    push(it);
+    expect_mask(c3, 2, 5, 4'hF);
+
     power_up();
     finish_run();
     require("quad_dropped", 150);
     require("quad_offset_wraps", 40);
+    check_trace("C3", '{"c3_first_bin", "c3_two_bins", "c3_quad", "c3_return"}, '{0, 5, 6, 26});
+    require("return_issue_7_after_bin", 1);
   endtask
+
+  // A quad that meets the return of an earlier quad on its sample, every lane with the same depths
+  typedef struct {
+    int index;
+    logic [23:0] first_depth;
+    logic [23:0] first_exact;
+    logic [23:0] second_depth;
+    logic [23:0] second_exact;
+    logic [3:0] first_mask;
+    logic [3:0] second_mask;
+  } meeting_t;
+
+  function automatic meeting_t meeting(int index, logic [23:0] first_depth, logic [23:0] first_exact,
+                                       logic [23:0] second_depth, logic [23:0] second_exact, bit first_survives, bit second_survives);
+    meeting_t m;
+    m.index = index;
+    m.first_depth = first_depth;
+    m.first_exact = first_exact;
+    m.second_depth = second_depth;
+    m.second_exact = second_exact;
+    m.first_mask = first_survives ? 4'hF : 4'h0;
+    m.second_mask = second_survives ? 4'hF : 4'h0;
+    return m;
+  endfunction
+
+  function automatic int push_first(int tile_a, int tile_b, meeting_t m);
+    rast_item it;
+    int group;
+    int prim;
+    prim = next_prim++;
+    group = new_group(2);
+    it = new();
+    put_quad_set(it, 0, tile_a, m.index, prim, 4'hF, {4{m.first_depth}}, {4{m.first_exact}});
+    put_quad_set(it, 1, tile_b, m.index, prim, 4'hF, {4{m.first_depth}}, {4{m.first_exact}});
+    it.ret_group = '{group, group};
+    push(it);
+    expect_mask(prim, tile_a, m.index, m.first_mask);
+    expect_mask(prim, tile_b, m.index, m.first_mask);
+    return prim;
+  endfunction
+
+  // Accepted one edge after the return pair of the first quads, so both reach the samples at one edge
+  function automatic void push_second(int tile_a, int tile_b, meeting_t m, int first);
+    rast_item it;
+    int prim;
+    prim = next_prim++;
+    it = new();
+    put_quad_set(it, 0, tile_a, m.index, prim, 4'hF, {4{m.second_depth}}, {4{m.second_exact}});
+    put_quad_set(it, 1, tile_b, m.index, prim, 4'hF, {4{m.second_depth}}, {4{m.second_exact}});
+    it.after_ret_prim = first;
+    it.after_gap = 1;
+    push(it);
+    expect_mask(prim, tile_a, m.index, m.second_mask);
+    expect_mask(prim, tile_b, m.index, m.second_mask);
+  endfunction
+
+  // One function and bound mode throughout, so every return is directed by it
+  function automatic void add_meetings(int tile_a, int tile_b, logic [2:0] func, logic [1:0] bound, meeting_t list [$]);
+    int first [$];
+    push_state_bin(func, bound, 16'd0, 16'd0, 24'h80_0000);
+    foreach (list[i]) first.push_back(push_first(tile_a, tile_b, list[i]));
+    foreach (list[i]) push_second(tile_a, tile_b, list[i], first[i]);
+  endfunction
+
+  // The second quad comes under another function, stamped by a state packet taken with the return
+  function automatic void add_cross_meeting(int tile_a, int tile_b, logic [2:0] first_func, logic [1:0] first_bound,
+                                            logic [2:0] second_func, logic [1:0] second_bound, meeting_t m);
+    rast_item it;
+    int first;
+    push_state_bin(first_func, first_bound, 16'd0, 16'd0, 24'h80_0000);
+    first = push_first(tile_a, tile_b, m);
+    it = new();
+    put_state(it, 0, second_func, second_bound);
+    it.after_ret_prim = first;
+    push(it);
+    next_prim++;
+    push_second(tile_a, tile_b, m, first);
+  endfunction
+
+  // Depths against a clear at 0x800000. Index 15 always has a second quad that writes its tag
+  // while the first quad's return still finds its own.
+  function automatic void add_meeting_sets(int tile_a, int tile_b);
+    meeting_t list [$];
+    list = '{meeting(0, 24'h60_0000, 24'h70_0000, 24'h68_0000, 24'h6C_0000, 1, 1),
+             meeting(1, 24'h60_0000, 24'h90_0000, 24'h70_0000, 24'h78_0000, 0, 1),
+             meeting(2, 24'h60_0000, 24'h70_0000, 24'h70_0000, 24'h74_0000, 1, 0),
+             meeting(3, 24'h60_0000, 24'h90_0000, 24'h90_0000, 24'h90_0000, 0, 0),
+             meeting(4, 24'h60_0000, 24'h70_0000, 24'h40_0000, 24'h80_0000, 1, 0),
+             meeting(5, 24'h60_0000, 24'h80_0000, 24'h7F_0000, 24'h7F_0000, 0, 1),
+             meeting(6, 24'h7F_0000, 24'h7F_0000, 24'h7F_0000, 24'h7F_0000, 1, 0),
+             meeting(7, 24'h20_0000, 24'h30_0000, 24'h10_0000, 24'h18_0000, 1, 1),
+             meeting(15, 24'h60_0000, 24'h70_0000, 24'h68_0000, 24'h6C_0000, 1, 1)};
+    add_meetings(tile_a, tile_b, FUNC_LESS, BOUND_GREATER_ONLY, list);
+    list = '{meeting(0, 24'h60_0000, 24'h80_0000, 24'h80_0000, 24'h80_0000, 1, 1),
+             meeting(1, 24'h60_0000, 24'h90_0000, 24'h80_0000, 24'h80_0000, 0, 1),
+             meeting(2, 24'h60_0000, 24'h70_0000, 24'h71_0000, 24'h71_0000, 1, 0),
+             meeting(3, 24'h60_0000, 24'h70_0000, 24'h70_0000, 24'h70_0000, 1, 1),
+             meeting(15, 24'h60_0000, 24'h80_0000, 24'h80_0000, 24'h80_0000, 1, 1)};
+    add_meetings(tile_a, tile_b, FUNC_LEQUAL, BOUND_GREATER_ONLY, list);
+    list = '{meeting(0, 24'h90_0000, 24'h88_0000, 24'h90_0000, 24'h84_0000, 1, 0),
+             meeting(1, 24'h90_0000, 24'h78_0000, 24'h90_0000, 24'h7C_0000, 0, 0),
+             meeting(2, 24'h90_0000, 24'h88_0000, 24'h98_0000, 24'h8C_0000, 1, 1),
+             meeting(3, 24'h90_0000, 24'h78_0000, 24'h98_0000, 24'h90_0000, 0, 1),
+             meeting(4, 24'h90_0000, 24'h88_0000, 24'h88_0000, 24'h80_0000, 1, 0),
+             meeting(5, 24'h90_0000, 24'h80_0000, 24'h81_0000, 24'h81_0000, 0, 1),
+             meeting(15, 24'h90_0000, 24'h88_0000, 24'h98_0000, 24'h8C_0000, 1, 1)};
+    add_meetings(tile_a, tile_b, FUNC_GREATER, BOUND_LESS_ONLY, list);
+    list = '{meeting(0, 24'h90_0000, 24'h80_0000, 24'h80_0000, 24'h80_0000, 1, 1),
+             meeting(1, 24'h90_0000, 24'h88_0000, 24'h90_0000, 24'h84_0000, 1, 0),
+             meeting(2, 24'h90_0000, 24'h70_0000, 24'h90_0000, 24'h88_0000, 0, 1),
+             meeting(3, 24'h90_0000, 24'h88_0000, 24'h87_0000, 24'h80_0000, 1, 0),
+             meeting(15, 24'h90_0000, 24'h80_0000, 24'h80_0000, 24'h80_0000, 1, 1)};
+    add_meetings(tile_a, tile_b, FUNC_GEQUAL, BOUND_LESS_ONLY, list);
+    add_cross_meeting(tile_a, tile_b, FUNC_LESS, BOUND_GREATER_ONLY, FUNC_GREATER, BOUND_LESS_ONLY,
+                      meeting(14, 24'h60_0000, 24'h90_0000, 24'h90_0000, 24'h7C_0000, 0, 0));
+    add_cross_meeting(tile_a, tile_b, FUNC_GREATER, BOUND_LESS_ONLY, FUNC_EQUAL, BOUND_LESS_ONLY,
+                      meeting(14, 24'h90_0000, 24'h88_0000, 24'h90_0000, 24'h84_0000, 1, 0));
+    add_cross_meeting(tile_a, tile_b, FUNC_LEQUAL, BOUND_GREATER_ONLY, FUNC_GEQUAL, BOUND_LESS_ONLY,
+                      meeting(14, 24'h60_0000, 24'h90_0000, 24'h80_0000, 24'h7C_0000, 0, 0));
+  endfunction
 
   task automatic run_collide();
     rast_item it;
@@ -1574,6 +2041,12 @@ module hsr_tb;
     int pi;
     int pj;
     int pk;
+    string meeting_lanes [$];
+    for (int l = 0; l < 4; l++) begin
+      meeting_lanes.push_back($sformatf("quad_meets_settled_tile7_lane%0d", l));
+      meeting_lanes.push_back($sformatf("quad_meets_settled_tile5_lane%0d", l));
+      meeting_lanes.push_back($sformatf("quad_meets_settled_tile0_lane%0d", l));
+    end
     ret_policy = RET_INORDER;
     push_state_bin(FUNC_LESS, BOUND_GREATER_ONLY, 16'd0, 16'd0, DEPTH_MAX);
 
@@ -1664,8 +2137,16 @@ module hsr_tb;
     // Dense traffic on a few samples, returns at the smallest gap
     add_random_pairs(250, 1'b0, 2, 2, 4, 0);
 
+    // Returns and quads meeting on every sample state a return can leave, on tiles 7 and 5, then
+    // on tiles 0 and 2
+    add_meeting_sets(7, 5);
+    add_meeting_sets(0, 2);
+
     power_up();
     finish_run();
+    foreach (meeting_lanes[i]) require(meeting_lanes[i], 29);
+    require("quad_meets_return_high", 24);
+    require("quad_meets_return_low", 24);
     require("quad_meets_return", 1);
     require("quad_after_quad", 2);
     require("quad_after_return", 1);
