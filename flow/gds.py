@@ -6,10 +6,12 @@ import sys
 
 import klayout.db as db
 
-definition, output = sys.argv[1:3]
-platform = os.environ["PLATFORM_DIR"]
-block_lefs = os.environ.get("MACRO_LEFS", "").split()
-block_layouts = os.environ.get("MACRO_GDS", "").split()
+# The reader takes LEF and GDS paths from the DEF's folder, so every path
+# is made absolute first.
+definition, output = (os.path.abspath(path) for path in sys.argv[1:3])
+platform = os.path.abspath(os.environ["PLATFORM_DIR"])
+block_lefs = [os.path.abspath(path) for path in os.environ.get("MACRO_LEFS", "").split()]
+block_layouts = [os.path.abspath(path) for path in os.environ.get("MACRO_GDS", "").split()]
 
 # Layers and LEF
 # The technology file names its LEF relative to the flow's folder, so the
