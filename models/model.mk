@@ -8,7 +8,9 @@ MODEL_CFLAGS ?= -O2 -mcx16
 # One run per word: what it must give, run name, model, then constant
 # settings over the model's own values, all joined by colons. "pass" means no
 # error and no deadlock. A mutant names the message it must report instead
-# (underscores for spaces), to show that the check behind it can fail.
+# (underscores for spaces), to show that the check behind it can fail. Mutants
+# run on one thread, because with several the search order, and so the first
+# error found, changes from run to run.
 MODEL_RUNS := \
   pass:messages:messages \
   pass:pipeline-gap:pipeline \
@@ -22,7 +24,7 @@ MODEL_RUNS := \
   clear_overtakes:mutant-clear:pipeline:TIED=0:ENTRIES=1:CLEAR_WAIT=2 \
   order_queue_overflows:mutant-free:pipeline:TIED=0:RESULTS=1:ENTRIES=1:BIN_STARTS=0:FREE_NEEDED=3 \
   wrong_function_state:mutant-direction:pipeline:ENTRIES=3:BIN_STARTS=0:STATE_PACKETS=1:QUAD_TILES=1:RETURN_GAP=5:DIRECTION_AT_T1=1 \
-  return_settles_another_primitive:mutant-window:messages:WINDOW_TO_SETTLE=false \
+  interval_holds_the_visible_depth:mutant-window:messages:WINDOW_TO_SETTLE=false \
   return_settles_another_primitive:mutant-omit:messages:OMIT_RETURNS=true \
   visible:mutant-change:messages:CHANGE_TAG=0
 
@@ -41,7 +43,8 @@ model:
 	    grep -q "^  $$key: " $$src || { echo "model: $$name: $$model.m has no constant $$key"; return 1; }; \
 	    sed -i "s/^  $$key: .*;/  $$key: $$value;/" $$src; \
 	  done; \
-	  rumur --quiet --threads $(MODEL_THREADS) --pack-state off --output $(MODEL_BUILD)/$$name.c $$src || return 1; \
+	  threads=$(MODEL_THREADS); [ "$$expect" = pass ] || threads=1; \
+	  rumur --quiet --threads $$threads --pack-state off --output $(MODEL_BUILD)/$$name.c $$src || return 1; \
 	  cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || return 1; \
 	  start=$$(date +%s); \
 	  status=0; \
