@@ -1066,9 +1066,12 @@ Power grid and IR drop
 ----------------------
 
 Bumps sit on a 50 um grid centred on the die, VDD and VSS alternating in both
-directions. The 364.608 x 196.560 um die holds 21 of them on a 7 x 3 grid, 11
-for VDD and 10 for VSS. Each pad is 16 um square and feeds the M9 straps of
-its own net under it. The top's grid runs from there down to the cells and to
+directions. The grid takes as many rows and columns as it needs to come
+within half a pitch of every edge, so the 364.608 x 196.560 um die holds 32
+of them on an 8 x 4 grid, 16 for each net. A grid of whole pitches inside the
+die (7 x 3) left the intake and the merge at the die's ends 32 um from the
+nearest bump, and the first routed top read 2.2% of drop there. Each pad is
+16 um square and feeds the M9 straps of its own net under it. The top's grid runs from there down to the cells and to
 the tiles:
 
 .. list-table::
@@ -1086,14 +1089,14 @@ the tiles:
        joined to its M6 pins
    * - top
      - M5 and M6
-     - 0.12 um every 8.64 um and 0.288 um every 17.28 um for each net, over
+     - 0.12 um every 4.32 um and 0.288 um every 17.28 um for each net, over
        the top's own cells
    * - top and tile
      - M1 and M2
      - rails along the cell rows
    * - tile
      - M5 and M6
-     - 0.12 um and 0.288 um, one of each net every 8.64 um, pins on M6
+     - 0.12 um and 0.288 um, one of each net every 4.32 um, pins on M6
 
 The vias above M6 are arrays at the rule deck's cut spacing, which the
 default arrays break. Sign-off is fed over each bump's pad area rather than at
@@ -1117,8 +1120,11 @@ bump serves about 6,500 um2 and a VSS bump about 7,200 um2. At 2 W/mm2 a VSS
 bump then carries about 14 mW, or 23 mA at 0.63 V, and the top's 1.9% of
 0.63 V (12 mV) over 23 mA allows about 0.5 ohm from bump to load. In the tile,
 at the same density, the M5 straps, the rails and the via stacks between the
-M6 pins and a cell come to about 2.1 mV (0.34%) by hand, which leaves room
-for hot spots within the 0.5%. The per-sample clock gates and the gated stage
+M6 pins and a cell come to about 0.6 mV (0.1%) by hand, which leaves room
+for hot spots of several times the average within the 0.5%. The tile's
+straps began at 8.64 um. Sign-off then read 0.55% in the tile, and 0.56% in
+the hot-column run with M5 alone halved, at the two rows below the first M6
+strap of VDD, so both layers now run at 4.32 um. The per-sample clock gates and the gated stage
 registers keep the flops' share of the power down. The figures that count
 are sign-off's, at both levels.
 
