@@ -9,6 +9,6 @@ workload = "test=shift +period_ns=4.0"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"
 
-# Each tile draws its own shift power, from the tile's shift run, in place
-# of its functional power.
-macro_mw.hsr_tile = 8.31
+# Each tile draws its own shift power, from the tile's shift run (8.34 mW
+# on the routed tile of commit b9f915c), in place of its functional power.
+macro_mw.hsr_tile = 8.34
