@@ -166,8 +166,9 @@ records that cover each finding as the design stands.
      - high
      - A hot-column run, whose activity is used for IR beside the spread
        workload.
-     - ``test=hotcolumn``, sign-off ``ir`` in func mode, ``make
-       check-ir-sum``
+     - ``test=hotcolumn``, the hot-column sign-off runs of both levels
+       (``signoff/hsr_tile-hotcolumn.toml``, ``signoff/hsr_top-hotcolumn.toml``),
+       ``make check-ir-sum``
    * - S6
      - A state packet falls between two quads of primitive 40. The first,
        under LEQUAL, makes a sample CONTESTED, and the second reaches the

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Timing is at SS in ``func`` mode with
-5% derates and the 27 ps and 8 ps uncertainties. Before the clock tree it uses
+5% derates and the 27 ps and 8 ps uncertainties, and for a sign-off run it is
+sign-off's worst over every mode and corner. Before the clock tree it uses
 ideal clocks, so hold figures there mean little. A record of each run is in
 the file named in the last column.
 
@@ -108,3 +109,82 @@ the file named in the last column.
      - 0
      - 4,043 (with taps)
      - ``signoff_tile_first.rst``
+   * - signoff-af4c638
+     - af4c638
+     - hsr_tile
+     - whole sign-off, PASS
+     - +38.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 4,020
+     - ``signoff_both_levels.rst``
+   * - hotcolumn-af4c638
+     - af4c638
+     - hsr_tile
+     - power and IR, hot column, FAIL (0.560%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff_both_levels.rst``
+   * - signoff-af4c638
+     - af4c638
+     - hsr_top
+     - whole sign-off, FAIL on levels alone
+     - +53.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 3,266
+     - ``signoff_both_levels.rst``
+   * - signoff-b9f915c
+     - b9f915c
+     - hsr_tile
+     - whole sign-off, PASS
+     - +46.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 4,034
+     - ``signoff_both_levels.rst``
+   * - signoff-b9f915c
+     - b9f915c
+     - hsr_top
+     - whole sign-off, PASS
+     - +25.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,159
+     - ``signoff_both_levels.rst``
+   * - shift-b9f915c, hotcolumn-b9f915c
+     - b9f915c (top shift at 3f163f7)
+     - both
+     - power and IR, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff_both_levels.rst``
+
+Cell areas of sign-off runs are sign-off's ``cell_area_um2``.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit b9f915c on. It last changed at commit 1a1cb71,
+before the first full pass, and the whole sign-off runs of both levels at
+b9f915c passed on it. From here on an RTL change needs a reason from a report,
+a review finding or a failing test, named in its commit and in a record here.
+At freeze the tile's outline is 77.76 x 77.76 um and the die 364.608 x
+196.560 um. ``signoff.csv`` holds the figures of both whole runs at b9f915c,
+written by ``--record``.
