@@ -2,7 +2,7 @@
 
 MODEL_BUILD ?= $(or $(BUILD),build)/model
 MODEL_LIMIT ?= 300
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 8
 MODEL_CFLAGS ?= -O2 -mcx16
 
 # One run per word: what it must give, run name, model, then constant
