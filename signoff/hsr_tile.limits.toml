@@ -27,3 +27,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze, 77.76 x 77.76 um, which is 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6047.0

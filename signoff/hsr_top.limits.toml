@@ -83,3 +83,9 @@ min = 2.0
 [[goal]]
 figure = "bench_return_latency"
 max = 11
+
+# Die at RTL freeze, 364.608 x 196.560 um: two rows of four tiles on the
+# spine, with the intake and merge ends
+[[goal]]
+figure = "die_area_um2"
+max = 71668.0
