@@ -272,32 +272,71 @@ chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb
 	CHAIN_DESCRIPTION=doc/scan_chains_top.rst $(PNR) -threads $(NUM_THREADS) -no_init -exit scripts/chain_description.tcl
 
 # Sign-off of both levels from this build
-# The tile's whole run comes first, because the top's level check reads its
-# verdict. The shift and hot-column runs judge power and IR drop only, since
-# every other check is the same as in the whole run, and pass only with
-# nothing open. A failing run does not stop the others, and the target fails
-# at the end.
+# Every run and script writes its last line to a .verdict file, and a run
+# that fails does not stop the others: the summary at the end fails
+# instead. The top's whole run reads the tile's verdict in its level check,
+# so it waits for the tile's run. The top's inputs that come from the build
+# (bump feed points, and the tile's power in shift and in the hot column)
+# are written into signoff/ before the top's runs. The shift and hot-column
+# runs judge power and IR drop only, since every other check is the same as
+# in the whole run. Run it with make -j4 to overlap the levels.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_JOBS ?= 4
 SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top reset-x-check
+SIGNOFF_RUNS := hsr_tile hsr_tile-shift hsr_tile-hotcolumn hsr_top hsr_top-shift hsr_top-hotcolumn
+SIGNOFF_FIGURES := $(BUILD)/figures/hsr_top.bumps.toml $(BUILD)/figures/hsr_top-shift.tile.toml \
+	$(BUILD)/figures/hsr_top-hotcolumn.tile.toml
 
-signoff: $(TILE_GDS) $(TILE_VIEWS) $(TOP_GDS)
+# $(call signoff_run,name,options): passes on SIGNOFF PASS, or PARTIAL with nothing failed or open
+define signoff_run
 	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff run $(1) $(2)"
+	@start=$$SECONDS; \
+	signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) $(2) \
+		> $(SIGNOFF_OUT)/$(1).log 2>&1 || true; \
+	echo "$(1): $$((SECONDS - start)) s" >> $(SIGNOFF_OUT)/$(1).log; \
+	tail -n 2 $(SIGNOFF_OUT)/$(1).log | head -n 1 > $@; \
+	cat $@
+endef
+
+$(SIGNOFF_OUT)/hsr_tile.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
+	$(call signoff_run,hsr_tile)
+$(SIGNOFF_OUT)/hsr_tile-shift.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
+	$(call signoff_run,hsr_tile-shift,--only power,ir)
+$(SIGNOFF_OUT)/hsr_tile-hotcolumn.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
+	$(call signoff_run,hsr_tile-hotcolumn,--only power,ir)
+
+$(SIGNOFF_FIGURES) &: $(TOP)/pnr/3_pdn.odb $(SIGNOFF_OUT)/hsr_tile-shift.verdict $(SIGNOFF_OUT)/hsr_tile-hotcolumn.verdict
+	$(PYTHON_EXE) scripts/signoff_figures.py --build $(BUILD) --signoff-out $(SIGNOFF_OUT) --commit
+
+$(SIGNOFF_OUT)/hsr_top.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
+	$(call signoff_run,hsr_top)
+$(SIGNOFF_OUT)/hsr_top-shift.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) FORCE
+	$(call signoff_run,hsr_top-shift,--only power,ir)
+$(SIGNOFF_OUT)/hsr_top-hotcolumn.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) FORCE
+	$(call signoff_run,hsr_top-hotcolumn,--only power,ir)
+
+# Own scripts, each after the layouts it reads
+$(SIGNOFF_OUT)/check-ir-sum.verdict: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/$(run).verdict)
+$(foreach check,$(SIGNOFF_SCRIPTS),$(SIGNOFF_OUT)/$(check).verdict): $(TILE_GDS) $(TOP_GDS)
+$(foreach check,check-ir-sum $(SIGNOFF_SCRIPTS),$(SIGNOFF_OUT)/$(check).verdict): FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	@check=$(basename $(@F)); \
+	$(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 \
+		&& echo "$$check passed" > $@ || echo "$$check FAILED, log in $(SIGNOFF_OUT)/$$check.log" > $@; \
+	cat $@
+
+signoff: $(foreach name,$(SIGNOFF_RUNS) check-ir-sum $(SIGNOFF_SCRIPTS),$(SIGNOFF_OUT)/$(name).verdict)
 	@failed=""; \
-	for run in "signoff/hsr_tile.toml hsr_tile" \
-	           "signoff/hsr_tile-shift.toml hsr_tile-shift --only power,ir" \
-	           "signoff/hsr_tile-hotcolumn.toml hsr_tile-hotcolumn --only power,ir" \
-	           "signoff/hsr_top.toml hsr_top" \
-	           "signoff/hsr_top-shift.toml hsr_top-shift --only power,ir" \
-	           "signoff/hsr_top-hotcolumn.toml hsr_top-hotcolumn --only power,ir"; do \
-	  set -- $$run; config=$$1; name=$$2; shift 2; \
-	  signoff run $$config -D build=$(BUILD) --out $(SIGNOFF_OUT)/$$name "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1; \
-	  tail -n 1 $(SIGNOFF_OUT)/$$name.log; \
-	  tail -n 1 $(SIGNOFF_OUT)/$$name.log | grep -v -E 'open:|failed:' | grep -q -E '^SIGNOFF (PASS|PARTIAL)' \
-	    || failed="$$failed $$name"; \
+	for run in $(SIGNOFF_RUNS); do \
+	  verdict=$$(cat $(SIGNOFF_OUT)/$$run.verdict); \
+	  case "$$run" in *-*) pattern='^SIGNOFF (PASS|PARTIAL)' ;; *) pattern='^SIGNOFF PASS' ;; esac; \
+	  echo "$$run: $$verdict"; \
+	  echo "$$verdict" | grep -v -E 'open:|failed:' | grep -q -E "$$pattern" || failed="$$failed $$run"; \
 	done; \
 	for check in check-ir-sum $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 && echo "$$check passed" \
-	    || { echo "$$check FAILED, log in $(SIGNOFF_OUT)/$$check.log"; failed="$$failed $$check"; }; \
+	  cat $(SIGNOFF_OUT)/$$check.verdict; \
+	  grep -q "^$$check passed$$" $(SIGNOFF_OUT)/$$check.verdict || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and script passed"

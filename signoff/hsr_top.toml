@@ -1,5 +1,5 @@
 # Reconciler top with its eight tiles, as built
-include = "signoff/hsr_top.limits.toml"
+include = ["signoff/hsr_top.limits.toml", "signoff/hsr_top.bumps.toml"]
 design = "design.json"
 
 # The four shift clocks share one period and stand 1 ns apart
@@ -71,75 +71,20 @@ report = "$build/signoff/hsr_tile/report.json"
 
 # Supply
 # The feed points lie on the M9 straps under each bump's 16 um pad, three
-# along each strap piece. They are the ones the power grid stage writes to
-# bumps.toml beside the top's database, and must follow it when the die
-# changes.
-[power]
-sources.VDD = [
-    ["M9", 14.432, 19.280], ["M9", 14.432, 23.280], ["M9", 14.432, 27.280],
-    ["M9", 6.432, 19.280], ["M9", 6.432, 23.280], ["M9", 6.432, 27.280],
-    ["M9", 110.432, 19.280], ["M9", 110.432, 23.280], ["M9", 110.432, 27.280],
-    ["M9", 102.432, 19.280], ["M9", 102.432, 23.280], ["M9", 102.432, 27.280],
-    ["M9", 214.432, 19.280], ["M9", 214.432, 23.280], ["M9", 214.432, 27.280],
-    ["M9", 206.432, 19.280], ["M9", 206.432, 23.280], ["M9", 206.432, 27.280],
-    ["M9", 310.432, 19.280], ["M9", 310.432, 23.280], ["M9", 310.432, 27.280],
-    ["M9", 302.432, 19.280], ["M9", 302.432, 23.280], ["M9", 302.432, 27.280],
-    ["M9", 62.432, 69.280], ["M9", 62.432, 73.280], ["M9", 62.432, 77.280],
-    ["M9", 54.432, 69.280], ["M9", 54.432, 73.280], ["M9", 54.432, 77.280],
-    ["M9", 158.432, 69.280], ["M9", 158.432, 73.280], ["M9", 158.432, 77.280],
-    ["M9", 150.432, 69.280], ["M9", 150.432, 73.280], ["M9", 150.432, 77.280],
-    ["M9", 262.432, 69.280], ["M9", 262.432, 73.280], ["M9", 262.432, 77.280],
-    ["M9", 254.432, 69.280], ["M9", 254.432, 73.280], ["M9", 254.432, 77.280],
-    ["M9", 358.432, 69.280], ["M9", 358.432, 73.280], ["M9", 358.432, 77.280],
-    ["M9", 350.432, 69.280], ["M9", 350.432, 73.280], ["M9", 350.432, 77.280],
-    ["M9", 14.432, 119.280], ["M9", 14.432, 123.280], ["M9", 14.432, 127.280],
-    ["M9", 6.432, 119.280], ["M9", 6.432, 123.280], ["M9", 6.432, 127.280],
-    ["M9", 110.432, 119.280], ["M9", 110.432, 123.280], ["M9", 110.432, 127.280],
-    ["M9", 102.432, 119.280], ["M9", 102.432, 123.280], ["M9", 102.432, 127.280],
-    ["M9", 214.432, 119.280], ["M9", 214.432, 123.280], ["M9", 214.432, 127.280],
-    ["M9", 206.432, 119.280], ["M9", 206.432, 123.280], ["M9", 206.432, 127.280],
-    ["M9", 310.432, 119.280], ["M9", 310.432, 123.280], ["M9", 310.432, 127.280],
-    ["M9", 302.432, 119.280], ["M9", 302.432, 123.280], ["M9", 302.432, 127.280],
-    ["M9", 62.432, 169.280], ["M9", 62.432, 173.280], ["M9", 62.432, 177.280],
-    ["M9", 54.432, 169.280], ["M9", 54.432, 173.280], ["M9", 54.432, 177.280],
-    ["M9", 158.432, 169.280], ["M9", 158.432, 173.280], ["M9", 158.432, 177.280],
-    ["M9", 150.432, 169.280], ["M9", 150.432, 173.280], ["M9", 150.432, 177.280],
-    ["M9", 262.432, 169.280], ["M9", 262.432, 173.280], ["M9", 262.432, 177.280],
-    ["M9", 254.432, 169.280], ["M9", 254.432, 173.280], ["M9", 254.432, 177.280],
-    ["M9", 358.432, 169.280], ["M9", 358.432, 173.280], ["M9", 358.432, 177.280],
-    ["M9", 350.432, 169.280], ["M9", 350.432, 173.280], ["M9", 350.432, 177.280]
-]
-sources.VSS = [
-    ["M9", 58.432, 19.280], ["M9", 58.432, 23.280], ["M9", 58.432, 27.280],
-    ["M9", 50.432, 19.280], ["M9", 50.432, 23.280], ["M9", 50.432, 27.280],
-    ["M9", 162.432, 19.280], ["M9", 162.432, 23.280], ["M9", 162.432, 27.280],
-    ["M9", 154.432, 19.280], ["M9", 154.432, 23.280], ["M9", 154.432, 27.280],
-    ["M9", 258.432, 19.280], ["M9", 258.432, 23.280], ["M9", 258.432, 27.280],
-    ["M9", 250.432, 19.280], ["M9", 250.432, 23.280], ["M9", 250.432, 27.280],
-    ["M9", 362.432, 19.280], ["M9", 362.432, 23.280], ["M9", 362.432, 27.280],
-    ["M9", 354.432, 19.280], ["M9", 354.432, 23.280], ["M9", 354.432, 27.280],
-    ["M9", 10.432, 69.280], ["M9", 10.432, 73.280], ["M9", 10.432, 77.280],
-    ["M9", 2.432, 69.280], ["M9", 2.432, 73.280], ["M9", 2.432, 77.280],
-    ["M9", 114.432, 69.280], ["M9", 114.432, 73.280], ["M9", 114.432, 77.280],
-    ["M9", 106.432, 69.280], ["M9", 106.432, 73.280], ["M9", 106.432, 77.280],
-    ["M9", 210.432, 69.280], ["M9", 210.432, 73.280], ["M9", 210.432, 77.280],
-    ["M9", 202.432, 69.280], ["M9", 202.432, 73.280], ["M9", 202.432, 77.280],
-    ["M9", 314.432, 69.280], ["M9", 314.432, 73.280], ["M9", 314.432, 77.280],
-    ["M9", 306.432, 69.280], ["M9", 306.432, 73.280], ["M9", 306.432, 77.280],
-    ["M9", 58.432, 119.280], ["M9", 58.432, 123.280], ["M9", 58.432, 127.280],
-    ["M9", 50.432, 119.280], ["M9", 50.432, 123.280], ["M9", 50.432, 127.280],
-    ["M9", 162.432, 119.280], ["M9", 162.432, 123.280], ["M9", 162.432, 127.280],
-    ["M9", 154.432, 119.280], ["M9", 154.432, 123.280], ["M9", 154.432, 127.280],
-    ["M9", 258.432, 119.280], ["M9", 258.432, 123.280], ["M9", 258.432, 127.280],
-    ["M9", 250.432, 119.280], ["M9", 250.432, 123.280], ["M9", 250.432, 127.280],
-    ["M9", 362.432, 119.280], ["M9", 362.432, 123.280], ["M9", 362.432, 127.280],
-    ["M9", 354.432, 119.280], ["M9", 354.432, 123.280], ["M9", 354.432, 127.280],
-    ["M9", 10.432, 169.280], ["M9", 10.432, 173.280], ["M9", 10.432, 177.280],
-    ["M9", 2.432, 169.280], ["M9", 2.432, 173.280], ["M9", 2.432, 177.280],
-    ["M9", 114.432, 169.280], ["M9", 114.432, 173.280], ["M9", 114.432, 177.280],
-    ["M9", 106.432, 169.280], ["M9", 106.432, 173.280], ["M9", 106.432, 177.280],
-    ["M9", 210.432, 169.280], ["M9", 210.432, 173.280], ["M9", 210.432, 177.280],
-    ["M9", 202.432, 169.280], ["M9", 202.432, 173.280], ["M9", 202.432, 177.280],
-    ["M9", 314.432, 169.280], ["M9", 314.432, 173.280], ["M9", 314.432, 177.280],
-    ["M9", 306.432, 169.280], ["M9", 306.432, 173.280], ["M9", 306.432, 177.280]
-]
+# along each strap piece, as the power grid stage writes them to bumps.toml
+# beside the top's database. make signoff copies them into
+# signoff/hsr_top.bumps.toml before the top's runs, and the rebuilt check
+# holds that file equal to the build's copy.
+[[rebuilt]]
+committed = "signoff/hsr_top.bumps.toml"
+built = "$build/figures/hsr_top.bumps.toml"
+
+# The shift and hot-column runs of the top give each tile the power of the
+# tile's own run in that activity, written the same way.
+[[rebuilt]]
+committed = "signoff/hsr_top-shift.tile.toml"
+built = "$build/figures/hsr_top-shift.tile.toml"
+
+[[rebuilt]]
+committed = "signoff/hsr_top-hotcolumn.tile.toml"
+built = "$build/figures/hsr_top-hotcolumn.tile.toml"
