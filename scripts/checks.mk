@@ -24,7 +24,7 @@ IR_HOT_REPORTS ?= $(BUILD)/signoff/hsr_tile-hotcolumn/report.json $(BUILD)/signo
 # Lower limits for a run that must fail, such as CLOCK_LIMITS="TILE_SKEW_PS=10"
 CLOCK_LIMITS ?=
 
-.PHONY: check-clocks check-flat-timing check-ir-sum test-checks
+.PHONY: check-clocks check-flat-timing check-ir-sum shift-toggles test-checks
 
 # Insertion delay and skew, in the tile and over the hierarchy
 check-clocks: $(CHECK_TILE_DB) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
@@ -47,9 +47,15 @@ check-flat-timing: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 check-ir-sum:
 	$(PYTHON_EXE) scripts/ir_sum.py --func $(IR_FUNC_REPORTS) --shift $(IR_SHIFT_REPORTS) --hotcolumn $(IR_HOT_REPORTS)
 
+# Share of flops toggling in a shift cycle, from the shift runs' activity
+shift-toggles:
+	$(PYTHON_EXE) scripts/shift_toggles.py --period-ns 4.0 \
+		$(BUILD)/signoff/hsr_tile-shift/activity/activity.tcl $(BUILD)/signoff/hsr_top-shift/activity/activity.tcl
+
 # Each check above failing on purpose: faults in copies of the placed or
 # routed databases, and made-up IR reports whose drops add up too high or
-# whose power comes from the wrong run
+# whose power comes from the wrong run, shift activity that can't be read,
+# and build figures from the wrong run or without a rail's bumps
 test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
 	$(CHECK_ENV) PNR="$(PNR)" TILE_DIR=$(BUILD)/hsr_tile/pnr TOP_DIR=$(BUILD)/hsr_top/pnr OUT=$(CHECKS_OUT)/faults \
 		TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_MAX_LAYER=$(TILE_MAX_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
@@ -58,3 +64,9 @@ test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
 		--func tests/cases/ir_sum/hsr_tile/report.json tests/cases/ir_sum/hsr_top/report.json \
 		--shift tests/cases/ir_sum/hsr_tile-shift/report.json tests/cases/ir_sum/hsr_top-shift/report.json \
 		--hotcolumn tests/cases/ir_sum/hsr_tile-hotcolumn/report.json tests/cases/ir_sum/hsr_top-hotcolumn/report.json
+	for activity in tests/cases/shift_toggles/*.tcl; do \
+		! $(PYTHON_EXE) scripts/shift_toggles.py $$activity || exit 1; \
+	done
+	for case in tests/cases/signoff_figures/*/; do \
+		! $(PYTHON_EXE) scripts/signoff_figures.py --build $$case --signoff-out $$case/signoff || exit 1; \
+	done

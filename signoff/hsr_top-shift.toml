@@ -1,14 +1,13 @@
 # Reconciler top in scan shift, for power and IR drop with the shift run's activity
-include = "signoff/hsr_top.toml"
+include = ["signoff/hsr_top.toml", "signoff/hsr_top-shift.tile.toml"]
 
+# Each tile draws the power of the tile's own shift run, in place of its
+# functional power.
 [power]
 mode = "shift"
 # The shift run holds clk low and runs the scan clocks at 4 ns, the
-# period that the shift mode signs off.
-workload = "test=shift +period_ns=4.0"
+# period that the shift mode signs off. Random data is shifted through the
+# longest chain (2,844 cells) before the window opens.
+workload = "test=shift +period_ns=4.0 +shift_fill=2848"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"
-
-# Each tile draws its own shift power, from the tile's shift run (8.34 mW
-# on the routed tile of commit b9f915c), in place of its functional power.
-macro_mw.hsr_tile = 8.34

@@ -1,0 +1,1 @@
+set "::so::activity(clk)" {5e+08 0.5}
