@@ -309,6 +309,10 @@ where L is the chain length.
 Every scan flop is an SDFH, whose only output (QN) inverts, and the latch
 does not invert. A chain with an odd length therefore returns a flushed
 pattern inverted at ``scan_out``, as the table gives.
+
+A capture is one pulse of the tile clock at the functional period with
+``scan_en`` low. At the top the tile clock is ``clk`` OR'd with the column's
+shift clock, and the top's chain description gives the capture window.
 }
 
 set shift_top {
@@ -366,6 +370,40 @@ ends the column c tile's chain. The latch is open while its clock is low, so
 it holds the last bit of column c until 2 ns after column c's edge, and
 column c + 1, clocked 1 ns after column c, takes that bit and not the one
 launched in the same cycle.
+
+Capture
+-------
+
+A capture is one pulse of ``clk`` at the functional period with ``scan_en``
+low and all four shift clocks low. Each column's clock is ``clk`` OR'd with
+the column's shift clock, so a ``clk`` edge that comes while a shift clock is
+still high makes no edge at that column, and the column misses the capture.
+The last shift clock to fall is ``scan_clk3``, 5 ns after the ``scan_clk0``
+edge of the last load cycle. The table gives the earliest legal timing, with
+that ``scan_clk0`` edge at 0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - 0 ns
+     - ``scan_clk0`` rises for the last shift of the load
+   * - 3 ns
+     - ``scan_clk3`` rises, and ``scan_en`` may fall
+   * - 4 ns
+     - ``scan_en`` has settled low at every register
+   * - 5 ns
+     - ``scan_clk3`` falls. ``clk`` may rise from here on, and its rising
+       edge is the capture edge
+   * - 5.444 ns
+     - ``clk`` falls, and ``scan_en`` may rise again
+   * - 8 ns
+     - ``scan_clk0`` rises for the first shift of the unload, with
+       ``scan_en`` settled high
+
+A later capture edge is always legal, as long as ``clk`` stays low while
+any shift clock runs.
 }
 
 proc heading {title} {
