@@ -235,3 +235,58 @@ lockup latch on a crossing from phase c to c + 1 still passes timing, so only
 the flush of the sixteen chains with staggered clocks catches it. That flush
 is ``make scan-flush-top``, and ``make check-floorplan`` also looks for a
 latch at every crossing of the placed design.
+
+Second review
+-------------
+
+The architecture changes made since the first review were reviewed again by
+reading, with only the requirements and the specification and interface
+specification as built: the shared compare and update per bank (P1), the
+registered return ready with its result places and order queue entries, the
+screen mapping at acceptance, the pulse-counted bin number, tag extension at
+the top, the input queues and pair splits, ``CLEAR_WAIT`` and the return gap,
+the function-change tag, and ``scan_en`` changing only after ``scan_clk3``.
+No fault could be shown with a failing case. The cases worked and found to
+hold include every depth function's kill, accept and update from each state,
+a quad and a return on one sample at one edge, a split-held return against a
+quad three edges later, the worst quad wait of 14 edges behind two bin-start
+pairs, a return accepted one edge before a bin start, place and credit counts
+under survivor back-pressure, a mid-traffic reset of the shortest length, and
+the lockup latches across load, capture and unload. The sample loop and the
+spine paths were not timed again by that reading. Q2 came from reading the
+power runs of the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - The chain description does not say when the capture pulse may come. A
+       ``clk`` pulse that rises before ``scan_clk3`` has fallen, 2 ns after
+       its last shift edge, makes no edge at the clock OR gates of columns 2
+       and 3, which then miss the capture.
+     - medium (documentation; the design is right)
+     - The top's chain description and the integration notes give the
+       capture window: ``clk`` may rise from 5 ns after the ``scan_clk0``
+       edge of the last load cycle.
+     - ``doc/scan_chains_top.rst`` (section Capture, written by
+       ``make chains``) and the integration notes. The scan flush
+       (``make scan-flush-top``) loads and unloads without a capture cycle,
+       so no simulation covers the window.
+   * - Q2
+     - The shift power run opened its window 12 edges after reset and
+       shifted 120 cycles, so in a 637-cell tile chain only the first 120
+       places held random data and the rest shifted the reset state out.
+       The shift IR figures did not rest on the activity of a real load.
+     - high
+     - The shift run shifts random data through the longest chain before its
+       window (640 cycles at the tile, with the tile's scan inputs driven by
+       the testbench, and 2,848 at the top) and keeps a window of 120 cycles.
+     - sign-off ``power`` and ``ir`` of the shift configurations at both
+       levels, ``make shift-toggles`` and ``make check-ir-sum``; run record
+       Clean rebuild and sign-off
