@@ -15,6 +15,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include tools/pnr.mk
 -include models/model.mk
 -include scripts/checks.mk
+-include scripts/integration.mk
 
 # Floorplan
 PLACE_SITE ?= asap7sc7p5t
@@ -284,6 +285,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top reset-x-check
 SIGNOFF_RUNS := hsr_tile hsr_tile-shift hsr_tile-hotcolumn hsr_top hsr_top-shift hsr_top-hotcolumn
+POWER_AND_IR := power,ir
 SIGNOFF_FIGURES := $(BUILD)/figures/hsr_top.bumps.toml $(BUILD)/figures/hsr_top-shift.tile.toml \
 	$(BUILD)/figures/hsr_top-hotcolumn.tile.toml
 
@@ -302,9 +304,9 @@ endef
 $(SIGNOFF_OUT)/hsr_tile.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
 	$(call signoff_run,hsr_tile)
 $(SIGNOFF_OUT)/hsr_tile-shift.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
-	$(call signoff_run,hsr_tile-shift,--only power,ir)
+	$(call signoff_run,hsr_tile-shift,--only $(POWER_AND_IR))
 $(SIGNOFF_OUT)/hsr_tile-hotcolumn.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
-	$(call signoff_run,hsr_tile-hotcolumn,--only power,ir)
+	$(call signoff_run,hsr_tile-hotcolumn,--only $(POWER_AND_IR))
 
 $(SIGNOFF_FIGURES) &: $(TOP)/pnr/3_pdn.odb $(SIGNOFF_OUT)/hsr_tile-shift.verdict $(SIGNOFF_OUT)/hsr_tile-hotcolumn.verdict
 	$(PYTHON_EXE) scripts/signoff_figures.py --build $(BUILD) --signoff-out $(SIGNOFF_OUT) --commit
@@ -312,9 +314,9 @@ $(SIGNOFF_FIGURES) &: $(TOP)/pnr/3_pdn.odb $(SIGNOFF_OUT)/hsr_tile-shift.verdict
 $(SIGNOFF_OUT)/hsr_top.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top)
 $(SIGNOFF_OUT)/hsr_top-shift.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) FORCE
-	$(call signoff_run,hsr_top-shift,--only power,ir)
+	$(call signoff_run,hsr_top-shift,--only $(POWER_AND_IR))
 $(SIGNOFF_OUT)/hsr_top-hotcolumn.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) FORCE
-	$(call signoff_run,hsr_top-hotcolumn,--only power,ir)
+	$(call signoff_run,hsr_top-hotcolumn,--only $(POWER_AND_IR))
 
 # Own scripts, each after the layouts it reads
 $(SIGNOFF_OUT)/check-ir-sum.verdict: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/$(run).verdict)
