@@ -345,3 +345,5 @@ signoff: $(foreach name,$(SIGNOFF_RUNS) check-ir-sum $(SIGNOFF_SCRIPTS),$(SIGNOF
 
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/checks
+
+-include handoff.mk
