@@ -1,0 +1,685 @@
+Integration notes
+=================
+
+``hsr_top`` is a hardened block of 364.608 x 196.560 um in ASAP7. It takes
+quads from the rasterizer on its west edge, and depth returns from the shaders
+and survivors for the second dispatch on its east edge. Its clocks, reset and
+scan enable enter on the south edge. Inside are eight copies of the hardened
+tile ``hsr_tile`` in two rows of four, with the top's own logic in the spine
+between the rows and in the two ends. The block comes with its routed netlist,
+parasitics, LEF, Liberty views, GDS and constraints, and with those of the
+tile, which ``make handoff`` gathers as the hand-off views describe. Supply
+enters only through 32 bumps over the block.
+
+Every figure below comes from the signed-off build of commit b9f915c, the
+build that the run record Whole sign-off of both levels describes, unless a
+table says otherwise. The tables of clock insertion are printed by ``make
+clock-insertion``, which times the final netlists and parasitics of both
+levels flat, one corner a session.
+
+Ports
+-----
+
+Every transfer uses valid and ready at a rising edge of ``clk``, as the
+interface specification gives in its opening section. Valid never waits for
+ready. The survivors alternate between the two survivor slots, so the
+consumer reads them alternately (section Timing of the paths). Pin positions
+are in um from the south-west corner of the die.
+
+.. list-table:: Ports and budgets
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pins
+     - ``func`` and ``capture`` (ps)
+     - ``shift`` (ps)
+   * - Rasterizer slot 0
+     - ``rast0_valid``, ``rast0_data[127:0]`` in, ``rast0_ready`` out
+     - west edge, M6, y 92.4 to 108.9
+     - 356
+     - 1,600 from ``scan_clk0``
+   * - Rasterizer slot 1
+     - ``rast1_valid``, ``rast1_data[127:0]`` in, ``rast1_ready`` out
+     - west edge, M4, y 93.3 to 105.7
+     - 356
+     - 1,600 from ``scan_clk0``
+   * - Return slot 0
+     - ``ret0_valid``, ``ret0_data[111:0]`` in, ``ret0_ready`` out
+     - east edge, M4, y 90.4 to 101.2
+     - 445
+     - 1,600 from ``scan_clk3``
+   * - Return slot 1
+     - ``ret1_valid``, ``ret1_data[111:0]`` in, ``ret1_ready`` out
+     - east edge, M6, y 86.2 to 100.7
+     - 445
+     - 1,600 from ``scan_clk3``
+   * - Survivor slot 0
+     - ``surv0_ready`` in, ``surv0_valid``, ``surv0_data[47:0]`` out
+     - east edge, M6, y 115.7 to 121.9
+     - 400
+     - 1,600 from ``scan_clk3``
+   * - Survivor slot 1
+     - ``surv1_ready`` in, ``surv1_valid``, ``surv1_data[47:0]`` out
+     - east edge, M6, y 144.2 to 150.5
+     - 400
+     - 1,600 from ``scan_clk3``
+   * - Scan chains
+     - ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
+     - ``scan_in`` on the west edge, ``scan_out`` on the east edge, M4 and
+       M6, spread over the height
+     - 88.9, a nominal budget, as the chains carry no data
+     - 1,600, ``scan_in`` from ``scan_clk0`` and ``scan_out`` from
+       ``scan_clk3``
+   * - Scan enable
+     - ``scan_en`` in
+     - south edge, M7, x 183.6
+     - held at 0
+     - 300 from ``scan_clk3``
+   * - Reset
+     - ``rst_n`` in, active low
+     - south edge, M7, x 181.0
+     - at most 888.9 from the pin to the synchronizer, no hold check
+     - as in ``func``
+   * - Clocks
+     - ``clk``, ``scan_clk0`` to ``scan_clk3`` in
+     - south edge, M7, ``clk`` at x 182.3, ``scan_clk<c>`` under the middle
+       of column c (x 59.2, 141.3, 223.4 and 305.4)
+     -
+     -
+
+The two delay columns give the budget outside the block, the largest input or
+output delay of the constraints. The smallest is 0 for every port, so an input
+must hold until the clock edge reaches the block's registers. Each budget
+counts from the clock arrival at a reference register near the mean of the
+block's registers. Sign-off's mean over the port registers is 363.5 ps after
+the ``clk`` pin at SS and 209.2 ps at FF (``scan_clk0`` 314.8 and 180.4 ps,
+``scan_clk3`` 311.7 and 177.0 ps), and the hand-off constraints name the exact
+register and arrival for each mode and corner (Hand-off views, section
+Constraints). For example, a rasterizer flop whose clock is balanced to that
+arrival must get ``rast0_data`` to the pin by 363.5 + 356 = 719.5 ps after the
+``clk`` pin edge at SS. A neighbour whose clock comes earlier or later than
+the block's registers moves its margin by the difference.
+
+The constraints drive every input with a ``BUFx4_ASAP7_75t_R`` and load every
+output with 5 fF. By the top's timing view at SS, the data and handshake
+inputs present 0.6 to 4.6 fF, ``clk`` 13.3 fF, each ``scan_clk<c>`` 10.5 to
+10.9 fF, ``scan_en`` 12.8 fF and ``rst_n`` 10.4 fF, and every output may
+drive up to 92 fF.
+
+Pins, budgets and capacitances are from the build of commit b9f915c.
+
+Rules for the sender
+--------------------
+
+The block is exact only while the rasterizer and the shaders keep the rules
+of the interface specification, section Rules for the sender. In short:
+
+1. The return gap. A return is accepted at least 20 edges after the edge
+   that accepted its quad.
+2. The tag window. Every tag accepted on either rasterizer slot up to two
+   edges after a return's acceptance is at most 511 ahead of that return's
+   tag.
+3. A bin start comes after the returns of its bin. It is accepted at a later
+   edge than every return of the previous bin.
+4. Tags are accepted in primitive order, each equal to the one before or at
+   most 511 ahead of it.
+5. Exactly one return is sent for each quad accepted in the bin, and shaders
+   never discard samples.
+6. State packets come only between primitives.
+
+After every reset, a bin start must also be accepted before the first quad,
+and a state packet should come before it too. The interface specification
+gives the bin origin no reset value, and the reference model rejects a quad
+that has neither before it. This rule is not among the numbered ones there.
+
+Clocks
+------
+
+The block has one clock domain in functional mode. Each column has an OR
+gate that combines ``clk`` with the column's shift clock, and its output
+clocks the column's two tiles and the top's registers in that column.
+``clk`` and the shift clocks are never active together.
+
+.. list-table:: Clocks by mode
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``scan_clk0`` to ``scan_clk3``
+     - ``scan_en``
+   * - ``func``
+     - 1.125 GHz (888.9 ps)
+     - low
+     - low
+   * - ``capture``
+     - 1.125 GHz, one or more pulses
+     - low
+     - low
+   * - ``shift``
+     - low
+     - 250 MHz (4 ns), 2 ns high, rising at 0, 1, 2 and 3 ns
+     - high
+
+Sign-off times every mode with 27 ps of setup and 8 ps of hold uncertainty and
+5% derates for early and late paths. The tables below give the insertion delay
+from each clock pin to the rising-edge registers, flat through the tile
+netlists. Each register counts with the mean of its early and late arrival.
+The rows "top" hold the top's own registers, and the rows "tiles" the
+registers of the tile copies that the clock reaches, 5,098 in each. Clock
+gates and the lockup latches are left out. Neighbours that launch into the
+block or capture from it should balance their clock to the mean, about 363 ps
+at SS and 207 ps at FF after the ``clk`` pin edge.
+
+.. list-table:: Clock insertion delay at SS (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Clock pin
+     - Registers
+     - Count
+     - Min
+     - Mean
+     - Max
+   * - ``func``
+     - ``clk``
+     - top
+     - 4,670
+     - 347.5
+     - 362.8
+     - 370.6
+   * - ``func``
+     - ``clk``
+     - tiles
+     - 40,784
+     - 349.6
+     - 360.7
+     - 375.7
+   * - ``capture``
+     - ``clk``
+     - top
+     - 4,670
+     - 347.5
+     - 362.8
+     - 370.6
+   * - ``capture``
+     - ``clk``
+     - tiles
+     - 40,784
+     - 349.6
+     - 360.7
+     - 375.7
+   * - ``shift``
+     - ``scan_clk0``
+     - top
+     - 989
+     - 298.9
+     - 316.2
+     - 322.0
+   * - ``shift``
+     - ``scan_clk0``
+     - tiles
+     - 10,196
+     - 305.2
+     - 314.5
+     - 327.1
+   * - ``shift``
+     - ``scan_clk1``
+     - top
+     - 478
+     - 317.7
+     - 326.3
+     - 329.2
+   * - ``shift``
+     - ``scan_clk1``
+     - tiles
+     - 10,196
+     - 309.3
+     - 319.0
+     - 331.8
+   * - ``shift``
+     - ``scan_clk2``
+     - top
+     - 478
+     - 310.9
+     - 326.4
+     - 328.9
+   * - ``shift``
+     - ``scan_clk2``
+     - tiles
+     - 10,196
+     - 310.0
+     - 319.3
+     - 331.8
+   * - ``shift``
+     - ``scan_clk3``
+     - top
+     - 2,725
+     - 300.5
+     - 313.8
+     - 321.0
+   * - ``shift``
+     - ``scan_clk3``
+     - tiles
+     - 10,196
+     - 304.9
+     - 314.3
+     - 327.0
+
+Reset at SS: every ready and survivor valid is low 484.2 ps after ``rst_n``
+falls, the last at ``rast0_ready``.
+
+Column clock gates at SS: ``clk`` rises there 96.1 to 114.3 ps after its
+pin, and ``scan_clk<c>`` falls there 66.6 to 76.0 ps after its own pin.
+
+From the build of commit b9f915c.
+
+.. list-table:: Clock insertion delay at FF (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Clock pin
+     - Registers
+     - Count
+     - Min
+     - Mean
+     - Max
+   * - ``func``
+     - ``clk``
+     - top
+     - 4,670
+     - 199.9
+     - 207.4
+     - 213.5
+   * - ``func``
+     - ``clk``
+     - tiles
+     - 40,784
+     - 193.5
+     - 205.1
+     - 216.0
+   * - ``capture``
+     - ``clk``
+     - top
+     - 4,670
+     - 199.9
+     - 207.4
+     - 213.5
+   * - ``capture``
+     - ``clk``
+     - tiles
+     - 40,784
+     - 193.5
+     - 205.1
+     - 216.0
+   * - ``shift``
+     - ``scan_clk0``
+     - top
+     - 989
+     - 172.1
+     - 180.8
+     - 184.0
+   * - ``shift``
+     - ``scan_clk0``
+     - tiles
+     - 10,196
+     - 169.4
+     - 178.6
+     - 186.5
+   * - ``shift``
+     - ``scan_clk1``
+     - top
+     - 478
+     - 184.0
+     - 185.6
+     - 187.7
+   * - ``shift``
+     - ``scan_clk1``
+     - tiles
+     - 10,196
+     - 171.0
+     - 180.5
+     - 188.7
+   * - ``shift``
+     - ``scan_clk2``
+     - top
+     - 478
+     - 180.5
+     - 186.3
+     - 188.4
+   * - ``shift``
+     - ``scan_clk2``
+     - tiles
+     - 10,196
+     - 171.9
+     - 181.0
+     - 188.9
+   * - ``shift``
+     - ``scan_clk3``
+     - top
+     - 2,725
+     - 171.6
+     - 177.8
+     - 183.6
+   * - ``shift``
+     - ``scan_clk3``
+     - tiles
+     - 10,196
+     - 169.0
+     - 178.3
+     - 186.4
+
+Reset at FF: every ready and survivor valid is low 258.6 ps after ``rst_n``
+falls, the last at ``rast0_ready``.
+
+Column clock gates at FF: ``clk`` rises there 51.4 to 64.4 ps after its pin,
+and ``scan_clk<c>`` falls there 35.7 to 40.9 ps after its own pin.
+
+From the build of commit b9f915c.
+
+Column 0 holds the intake at the west end and the reset synchronizer, and
+column 3 the return intake and the merge at the east end, which is why the
+top has far more registers on ``scan_clk0`` and ``scan_clk3`` than on the
+middle two.
+
+Reset
+-----
+
+``rst_n`` is active low. Its fall sets the internal reset at once through
+the two-flop synchronizer in column 0, without a clock edge, and every ready
+and each ``surv*_valid`` is gated by that reset. The readies therefore fall
+within 484.2 ps of ``rst_n`` at SS (258.6 ps at FF), as the tables above
+give. Everything in flight is lost. The release is synchronized, and the
+readies come back as the interface specification gives in section Reset.
+With edge 1 the first ``clk`` edge that samples ``rst_n`` high, the edges
+are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What happens
+   * - 1
+     - The synchronizer's first stage takes the release
+   * - 2
+     - The internal reset falls
+   * - 3
+     - The readies rise, and each column's tiles leave reset
+   * - 4
+     - First transfer on any slot
+
+``clk`` must run while ``rst_n`` is low, because every register after the
+synchronizer resets synchronously. The testbench's shortest reset holds
+``rst_n`` low over a single edge. After a scan test, the block needs a reset
+before functional traffic, since the chains leave arbitrary state.
+
+Scan
+----
+
+Each of the 16 chains runs from ``scan_in[i]`` on the west edge through the
+top's registers and one tile chain in each column to ``scan_out[i]`` on the
+east edge. A chain holds 2,839 to 2,844 scan flops, so a load takes 2,844
+shift cycles, or 11.4 us at 250 MHz. The two flops of the reset synchronizer
+are on no chain. Every tile chain ends in a lockup latch (``DLLx1``,
+transparent while its clock is low), so each chain passes four of them, and
+every crossing from column c to column c + 1 goes through one. The latches of
+the column 3 tiles drive ``scan_out``. The order of every chain, the chains
+that return a flushed pattern inverted, and the tester's timing of
+``scan_in`` and ``scan_out`` are in the chain description (Scan chains of
+hsr_top, section Shift).
+
+A shift cycle runs from a ``scan_clk0`` rising edge to the next, and the four
+columns shift once in it, west to east, 1 ns apart. ``scan_en`` may change
+only after a ``scan_clk3`` rising edge, within its budget of 0.3 ns, and it
+then settles at every register before the next ``scan_clk0`` edge, 1 ns
+later. The reason is given in the specification, section Scan enable in
+shift.
+
+A capture is made with ``clk`` pulses at the functional period, with
+``scan_en`` low and every shift clock low. A ``clk`` edge that comes while a
+column's shift clock is still high makes no edge at that column's OR gate, and
+the column misses the capture. ``scan_clk3`` is the last to fall, 5 ns after
+the ``scan_clk0`` edge of the last load cycle, and the column clock must then
+stay low long enough to make a clean pulse. At SS, ``clk`` takes at least 96.1
+ps from its pin to the OR gates and the fall of a shift clock at most 76.0 ps,
+so the low time at a gate is 20.1 ps longer than between the pins. The top's
+timing view asks for up to 146 ps of low time on a shift clock pin at SS, so
+the capture edge must come at least 126 ps after ``scan_clk3`` falls at its
+pin. We take 5.2 ns as the earliest legal capture edge, which keeps 74 ps in
+hand, and FF needs less. The chain description (Scan chains of hsr_top,
+section Capture) gives 5 ns, which leaves only 20 ps of low time at the gate
+of column 3.
+
+.. list-table:: Capture after a load, at the pins (last load edge of ``scan_clk0`` at 0)
+   :header-rows: 1
+
+   * - Time (ns)
+     - Event
+   * - 0
+     - ``scan_clk0`` rises for the last shift of the load
+   * - 3
+     - ``scan_clk3`` rises, and ``scan_en`` may fall within its budget of 0.3 ns
+   * - 4
+     - ``scan_en`` is low at every register
+   * - 5
+     - ``scan_clk3`` falls, the last shift clock to do so
+   * - 5.2
+     - ``clk`` rises at the earliest. This is the capture edge
+   * - 5.644
+     - ``clk`` falls, and ``scan_en`` may rise from here
+   * - 7
+     - ``scan_en`` high at the pin at the latest, 1 ns before the unload
+   * - 8
+     - ``scan_clk0`` rises for the first shift of the unload
+
+The capture mode holds ``scan_en`` at 0, so timing does not check it against
+the capture edge. Raising it only after ``clk`` has fallen keeps it clear of
+the latest register clock (375.7 ps at SS), and raising it at least 1 ns
+before the first unload edge gives it the same time to settle as in a shift
+cycle. A capture of more pulses keeps the period of 888.9 ps, and the rules
+apply to its first and last edge. Later edges are always legal, as long as
+``clk`` stays low while any shift clock runs.
+
+Power
+-----
+
+The top's grid runs M8 and M9 as a mesh of 1.6 um straps every 8 um over the
+whole die, M7 straps every 10.24 um across the tiles to their M6 pins, and
+M5 and M6 straps over the top's own cells. The specification describes it in
+section Power grid and IR drop. Supply enters at 32 bumps of 16 um on a 50 um
+grid centred on the die, VDD and VSS alternating in both directions. Each
+bump's pins in the LEF are the pieces of its own net's M9 straps under its
+pad. The grid stage writes the feed points under each pad to ``bumps.toml``
+beside the top's database, and sign-off takes them from
+``signoff/hsr_top.bumps.toml``, which ``make signoff`` copies from there.
+
+.. list-table:: Bump centres (um)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y, x
+     - 7.3
+     - 57.3
+     - 107.3
+     - 157.3
+     - 207.3
+     - 257.3
+     - 307.3
+     - 357.3
+   * - 173.3
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 123.3
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 73.3
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 23.3
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+From the build of commit b9f915c.
+
+The outer columns sit 7.3 um inside the west and east die edges, so a 16 um
+pad there reaches 0.7 um past the edge. The chip's bump plan must allow for
+that.
+
+Sign-off computes power at TT, where the supply is 0.7 V, and the current
+per rail is the power over that voltage. The same current flows in VDD and
+VSS. Activity comes from testbench runs without cell delays, so glitch
+power is not included.
+
+.. list-table:: Power and current per rail
+   :header-rows: 1
+
+   * - Activity
+     - Block power (mW)
+     - Current per rail (mA)
+     - Per bump (mA)
+     - One tile (mW, mA)
+   * - Workload, two quads and two returns per cycle over all tiles
+     - 44.87
+     - 64.1
+     - 4.0
+     - 4.13, 5.9
+   * - Shift, 250 MHz, every clock gate open
+     - 72.53
+     - 103.6
+     - 6.5
+     - 8.34, 11.9
+   * - Hot column, one quad and one return per cycle into each tile of
+       one column
+     - 80.24
+     - 114.6
+     - 7.2
+     - 8.64, 12.3
+
+From the build of commit b9f915c.
+
+The block's figures include the tiles. The hot-column run gives all eight
+tiles the power of a busy one although only two are, so its current is a
+bound. At 1.25 times the worst power the block draws 143.3 mA per rail. The
+shift runs of this build shifted data through part of each chain only
+(finding Q2 of the design review), so the shift figures will change with the
+next sign-off.
+
+The limit on static drop is 3% of the rail at 1.25 times the worst power,
+from the bump to any cell. A cell in a tile sees the drop of the top's grid
+to the tile's pins plus that of the tile's grid, so each level has its share
+at the workload's power, 0.5% in the tile and 1.9% at the top.
+
+.. list-table:: Static IR drop, VDD and VSS
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Workload
+     - Shift
+     - Hot column
+   * - Tile
+     - 0.5%
+     - 0.185%, 0.201%
+     - 0.093%, 0.092%
+     - 0.261%, 0.287%
+   * - Top, tiles included as loads
+     - 1.9%
+     - 1.081%, 1.205%
+     - 0.610%, 0.913%
+     - 1.105%, 1.255%
+   * - Sum of the worse rail of each level
+     - 2.4%
+     - 1.406%
+     - 1.006%
+     - 1.542%
+   * - Sum at 1.25 times
+     - 3%
+     - 1.758%
+     - 1.257%
+     - 1.928%
+
+From the build of commit b9f915c.
+
+Sign-off feeds the block at its bumps as ideal sources, so the drop in the
+package and in the chip's own grid up to the bumps is not in these figures.
+At 1.25 times the hot column's power that leaves 1.07% of the rail for
+them.
+
+Layers and keep-outs
+--------------------
+
+The top routes signals on M2 to M7 and uses M8 and M9 for power only, and
+M1 carries the cell rails. The tiles route on M2 to M6, with their power pins
+on M6. The top's LEF blocks every layer from M1 to M9 over the whole die, so
+nothing of the chip may route over the block. It connects only at the edge
+pins and at the bumps. The chip's own grid must stop at the block's
+edge, and its bumps over the block are the 32 in the table above.
+
+Inside the top, the channels between the tiles of a row are kept free of
+cells, and the top's M7 straps and signal wires cross the tiles above their
+M6.
+
+Timing views
+------------
+
+Each level has a LEF and a Liberty view per corner, written from its routed
+database by the views stage. The tile's views are what the top's sign-off
+times the tiles by. For timing the block in the chip, the flat netlists with
+their parasitics are the reference, as ``scripts/flat_timing.tcl`` reads
+them. The views leave out the following.
+
+- Paths inside the block. They are signed off at each level and over the
+  whole hierarchy, and the views keep only the arcs at the pins.
+- The spread of clock arrival over the registers. The tile's view has one
+  earliest and one latest clock tree path from ``clk``, where the tables
+  above give every register.
+- Functional timing of the top. Its views are written from the shift mode,
+  where ``clk`` is held low, so their arcs refer to the shift clocks only
+  and none to ``clk``. A parent that reads them in its functional mode sees
+  the ports untimed. We checked this in the SS view, and ``make handoff``
+  copies the views as they are.
+- The reset assertion. No arc runs from ``rst_n`` to the readies and the
+  survivor valids, and the timer follows that path only when its preset and
+  clear arcs are enabled, as ``make clock-insertion`` does.
+- Power. The views have no power tables, so the chip takes the block's
+  power and current from the tables above.
+
+Open points
+-----------
+
+- No simulation has made a capture after a load. The scan flush loads and
+  unloads with ``scan_en`` held high, so the capture window rests on the
+  timing figures above.
+- The signed-off build holds no views of the top. Those described here were
+  written by the views stage, as ``make abstract-top`` runs it, from the
+  final database of that build into a separate folder, and only at SS.
+- The top's views lack ``clk``, as described under Timing views, and need to
+  be written from the functional mode before a parent can time the block by
+  them.
+- The rule that a bin start must precede the first quad after reset is not
+  in the interface specification's numbered rules.
+- Insertion delay was measured at SS and FF only, not at TT.
