@@ -10,13 +10,16 @@ read_db $results/9_final.odb
 # Constraints
 # Port drivers are left out while the constraints are read, because the
 # timing model would count the clock port's driver into every arc and the
-# parent would read hold that much better than it is. The shift mode is
-# read, where scan_en is free, so that the model keeps the arcs of
-# scan_en. The parent's func mode holds that pin by case analysis.
+# parent would read hold that much better than it is. The tile's model
+# comes from the shift mode, where scan_en is free, so that it keeps the
+# arcs of scan_en, and the top's func mode holds that pin by case analysis.
+# The top's own model comes from the func mode, because its shift mode
+# holds clk low and would leave every functional port without an arc.
 set ::clock_tree_built 1
+set model_mode [expr {$design eq "hsr_top" ? "func" : "shift"}]
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
-read_modes shift [list read_spef $results/9_final.spef]
+read_modes $model_mode [list read_spef $results/9_final.spef]
 rename set_driving_cell ""
 rename set_driving_cell_of_sdc set_driving_cell
 
