@@ -272,8 +272,9 @@ power runs of the first full pass.
        and 3, which then miss the capture.
      - medium (documentation; the design is right)
      - The top's chain description and the integration notes give the
-       capture window: ``clk`` may rise from 5 ns after the ``scan_clk0``
-       edge of the last load cycle.
+       capture window: ``clk`` may rise from 5.2 ns after the ``scan_clk0``
+       edge of the last load cycle, so that the column clocks stay low for
+       their minimum pulse width after ``scan_clk3`` falls at 5 ns.
      - ``doc/scan_chains_top.rst`` (section Capture, written by
        ``make chains``) and the integration notes. The scan flush
        (``make scan-flush-top``) loads and unloads without a capture cycle,

@@ -447,8 +447,7 @@ timing view asks for up to 146 ps of low time on a shift clock pin at SS, so
 the capture edge must come at least 126 ps after ``scan_clk3`` falls at its
 pin. We take 5.2 ns as the earliest legal capture edge, which keeps 74 ps in
 hand, and FF needs less. The chain description (Scan chains of hsr_top,
-section Capture) gives 5 ns, which leaves only 20 ps of low time at the gate
-of column 3.
+section Capture) gives the same window.
 
 .. list-table:: Capture after a load, at the pins (last load edge of ``scan_clk0`` at 0)
    :header-rows: 1

@@ -379,8 +379,12 @@ low and all four shift clocks low. Each column's clock is ``clk`` OR'd with
 the column's shift clock, so a ``clk`` edge that comes while a shift clock is
 still high makes no edge at that column, and the column misses the capture.
 The last shift clock to fall is ``scan_clk3``, 5 ns after the ``scan_clk0``
-edge of the last load cycle. The table gives the earliest legal timing, with
-that ``scan_clk0`` edge at 0 ns:
+edge of the last load cycle, and the column clock must then stay low for the
+minimum pulse width of its registers (up to 146 ps at SS). At SS ``clk``
+reaches the OR gates at least 20 ps later than a shift clock's fall, measured
+from the pins, so the capture edge may come from 5.13 ns on. We take 5.2 ns as
+the earliest legal capture edge. The table gives that timing, with the last
+load edge of ``scan_clk0`` at 0 ns:
 
 .. list-table::
    :header-rows: 1
@@ -394,13 +398,15 @@ that ``scan_clk0`` edge at 0 ns:
    * - 4 ns
      - ``scan_en`` has settled low at every register
    * - 5 ns
-     - ``scan_clk3`` falls. ``clk`` may rise from here on, and its rising
-       edge is the capture edge
-   * - 5.444 ns
+     - ``scan_clk3`` falls
+   * - 5.2 ns
+     - ``clk`` rises at the earliest. This is the capture edge
+   * - 5.644 ns
      - ``clk`` falls, and ``scan_en`` may rise again
+   * - 7 ns
+     - ``scan_en`` is high at the pin at the latest
    * - 8 ns
-     - ``scan_clk0`` rises for the first shift of the unload, with
-       ``scan_en`` settled high
+     - ``scan_clk0`` rises for the first shift of the unload
 
 A later capture edge is always legal, as long as ``clk`` stays low while
 any shift clock runs.
