@@ -454,6 +454,9 @@ Rules for the sender
    the quad's tile and quad index. Shaders never discard samples.
 6. State packets come only between primitives: no state packet is accepted
    between two quads with one tag.
+7. After a reset, a bin start is accepted before the first quad. The bin
+   origin has no reset value, so a quad accepted before it would be mapped
+   against an unknown origin.
 
 Requests that meet
 ------------------
