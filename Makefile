@@ -280,7 +280,9 @@ chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb
 # (bump feed points, and the tile's power in shift and in the hot column)
 # are written into signoff/ before the top's runs. The shift and hot-column
 # runs judge power and IR drop only, since every other check is the same as
-# in the whole run. Run it with make -j4 to overlap the levels.
+# in the whole run. The chain descriptions of the hand-off are built first,
+# because the whole runs hold the committed ones equal to them. Run it with
+# make -j6 to overlap the levels.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top reset-x-check
@@ -301,7 +303,10 @@ define signoff_run
 	cat $@
 endef
 
-$(SIGNOFF_OUT)/hsr_tile.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
+HANDOFF_CHAIN_DESCRIPTIONS := $(BUILD)/handoff/hsr_tile/scan/scan_chains_tile.rst \
+	$(BUILD)/handoff/hsr_top/scan/scan_chains_top.rst
+
+$(SIGNOFF_OUT)/hsr_tile.verdict: $(TILE_GDS) $(TILE_VIEWS) $(word 1,$(HANDOFF_CHAIN_DESCRIPTIONS)) FORCE
 	$(call signoff_run,hsr_tile)
 $(SIGNOFF_OUT)/hsr_tile-shift.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
 	$(call signoff_run,hsr_tile-shift,--only $(POWER_AND_IR))
@@ -311,7 +316,7 @@ $(SIGNOFF_OUT)/hsr_tile-hotcolumn.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
 $(SIGNOFF_FIGURES) &: $(TOP)/pnr/3_pdn.odb $(SIGNOFF_OUT)/hsr_tile-shift.verdict $(SIGNOFF_OUT)/hsr_tile-hotcolumn.verdict
 	$(PYTHON_EXE) scripts/signoff_figures.py --build $(BUILD) --signoff-out $(SIGNOFF_OUT) --commit
 
-$(SIGNOFF_OUT)/hsr_top.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
+$(SIGNOFF_OUT)/hsr_top.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(HANDOFF_CHAIN_DESCRIPTIONS) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top)
 $(SIGNOFF_OUT)/hsr_top-shift.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) FORCE
 	$(call signoff_run,hsr_top-shift,--only $(POWER_AND_IR))

@@ -78,3 +78,10 @@ reason = "each of the eight chains ends in a lockup latch (DLLx1) that holds its
 # Reset
 # rst comes from a register in the spine and is timed like the other inputs,
 # so the tile has no crossing to list.
+
+# Chain description
+# doc/scan_chains_tile.rst is written from the final database by
+# scripts/chain_description.tcl, which make handoff runs into the build.
+[[rebuilt]]
+committed = "doc/scan_chains_tile.rst"
+built = "$build/handoff/hsr_tile/scan/scan_chains_tile.rst"

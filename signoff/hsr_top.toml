@@ -88,3 +88,10 @@ built = "$build/figures/hsr_top-shift.tile.toml"
 [[rebuilt]]
 committed = "signoff/hsr_top-hotcolumn.tile.toml"
 built = "$build/figures/hsr_top-hotcolumn.tile.toml"
+
+# Chain description
+# doc/scan_chains_top.rst is written from the final databases by
+# scripts/chain_description.tcl, which make handoff runs into the build.
+[[rebuilt]]
+committed = "doc/scan_chains_top.rst"
+built = "$build/handoff/hsr_top/scan/scan_chains_top.rst"
