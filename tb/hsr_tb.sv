@@ -850,10 +850,13 @@ module hsr_tb;
     sample.surv_ready[1] = surv1_ready;
   end
 
-  // Watchdog in time as well, for the run without clock edges
+  // Watchdog in time as well, for the run without clock edges. It allows 4 ns for each fill cycle
+  // of the shift run on top of 40 us.
   initial begin
-    #40000;
-    fail("watchdog: the run did not finish in 40 us");
+    realtime limit;
+    limit = 40000.0 + 4.0 * shift_fill();
+    #(limit);
+    fail($sformatf("watchdog: the run did not finish in %0.1f us", limit / 1000.0));
     $finish;
   end
 
@@ -1122,43 +1125,92 @@ module hsr_tb;
       fail("unknown value on a control output during shift");
   endfunction
 
+  function automatic int shift_fill();
+    int cycles;
+    if (!$value$plusargs("shift_fill=%d", cycles)) cycles = 640;
+    return cycles;
+  endfunction
+
+  // The RTL top ties every tile's scan input low, since the chains are stitched only in the layout.
+  // With a tile netlist inside the RTL top we force fresh bits onto each tile's own chains instead.
+  logic [7:0][7:0] tile_scan_in = '0;
+
+  function automatic void force_tile_chains();
+    for (int t = 0; t < TILES; t++) tile_scan_in[t] = 8'(rand32());
+    force dut.u_tile0.scan_in = tile_scan_in[0];
+    force dut.u_tile1.scan_in = tile_scan_in[1];
+    force dut.u_tile2.scan_in = tile_scan_in[2];
+    force dut.u_tile3.scan_in = tile_scan_in[3];
+    force dut.u_tile4.scan_in = tile_scan_in[4];
+    force dut.u_tile5.scan_in = tile_scan_in[5];
+    force dut.u_tile6.scan_in = tile_scan_in[6];
+    force dut.u_tile7.scan_in = tile_scan_in[7];
+  endfunction
+
+  function automatic void release_tile_chains();
+    release dut.u_tile0.scan_in;
+    release dut.u_tile1.scan_in;
+    release dut.u_tile2.scan_in;
+    release dut.u_tile3.scan_in;
+    release dut.u_tile4.scan_in;
+    release dut.u_tile5.scan_in;
+    release dut.u_tile6.scan_in;
+    release dut.u_tile7.scan_in;
+  endfunction
+
+  // One shift cycle, scan_clk0 rising at its start and the other columns 1 ns apart
+  task automatic shift_cycle(bit tile_chains);
+    scan_clk0 = 1'b1;
+    scan_clk2 = 1'b0;
+    #0.1 check_shift_outputs();
+    #0.9;
+    scan_clk1 = 1'b1;
+    scan_clk3 = 1'b0;
+    #0.1 check_shift_outputs();
+    #0.9;
+    scan_clk2 = 1'b1;
+    scan_clk0 = 1'b0;
+    #0.1 check_shift_outputs();
+    #0.9;
+    scan_clk3 = 1'b1;
+    scan_clk1 = 1'b0;
+    #0.1 check_shift_outputs();
+    #0.4;
+    scan_in = 16'(rand32());
+    if (tile_chains) force_tile_chains();
+    #0.5;
+  endtask
+
   task automatic run_shift();
     realtime shift_from;
     realtime shift_to;
+    int fill;
+    bit tile_chains;
+    fill = shift_fill();
+    tile_chains = $test$plusargs("shift_tile_chains");
     power_up();
     wait_edges(12);
     clock_on = 1'b0;
     #2;
     scan_en = 1'b1;
+    scan_in = 16'(rand32());
+    if (tile_chains) force_tile_chains();
     #1;
+
+    // Fill the chains before the power window opens
+    repeat (fill) shift_cycle(tile_chains);
+
     shift_from = $realtime;
-    for (int n = 0; n < 120; n++) begin
-      scan_clk0 = 1'b1;
-      scan_clk2 = 1'b0;
-      #0.1 check_shift_outputs();
-      #0.9;
-      scan_clk1 = 1'b1;
-      scan_clk3 = 1'b0;
-      #0.1 check_shift_outputs();
-      #0.9;
-      scan_clk2 = 1'b1;
-      scan_clk0 = 1'b0;
-      #0.1 check_shift_outputs();
-      #0.9;
-      scan_clk3 = 1'b1;
-      scan_clk1 = 1'b0;
-      #0.1 check_shift_outputs();
-      #0.4;
-      scan_in = 16'(rand32());
-      #0.5;
-    end
+    repeat (120) shift_cycle(tile_chains);
     shift_to = $realtime;
     scan_clk2 = 1'b0;
     #1;
     scan_clk3 = 1'b0;
     #1;
     scan_en = 1'b0;
-    $display("shift: 120 cycles of 4 ns on four staggered clocks");
+    if (tile_chains) release_tile_chains();
+    $display("shift: %0d fill cycles, then 120 in the window, of 4 ns on four staggered clocks%s", fill,
+             tile_chains ? ", tile chains driven from the bench" : "");
     $display("FIGURE shift_from_ns %0.1f", shift_from);
     $display("FIGURE shift_to_ns %0.1f", shift_to);
 
