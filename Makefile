@@ -275,8 +275,9 @@ chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb
 # Sign-off of both levels from this build
 # Every run and script writes its last line to a .verdict file, and a run
 # that fails does not stop the others: the summary at the end fails
-# instead. The top's whole run reads the tile's verdict in its level check,
-# so it waits for the tile's run. The top's inputs that come from the build
+# instead. Every run of the top reads the tile's whole-run report (its
+# verdict in the level check, its views' power elsewhere), so it waits for
+# the tile's whole run. The top's inputs that come from the build
 # (bump feed points, and the tile's power in shift and in the hot column)
 # are written into signoff/ before the top's runs. The shift and hot-column
 # runs judge power and IR drop only, since every other check is the same as
@@ -318,9 +319,9 @@ $(SIGNOFF_FIGURES) &: $(TOP)/pnr/3_pdn.odb $(SIGNOFF_OUT)/hsr_tile-shift.verdict
 
 $(SIGNOFF_OUT)/hsr_top.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(HANDOFF_CHAIN_DESCRIPTIONS) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top)
-$(SIGNOFF_OUT)/hsr_top-shift.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) FORCE
+$(SIGNOFF_OUT)/hsr_top-shift.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top-shift,--only $(POWER_AND_IR))
-$(SIGNOFF_OUT)/hsr_top-hotcolumn.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) FORCE
+$(SIGNOFF_OUT)/hsr_top-hotcolumn.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top-hotcolumn,--only $(POWER_AND_IR))
 
 # Own scripts, each after the layouts it reads
