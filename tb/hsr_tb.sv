@@ -1127,39 +1127,12 @@ module hsr_tb;
 
   function automatic int shift_fill();
     int cycles;
-    if (!$value$plusargs("shift_fill=%d", cycles)) cycles = 640;
+    if (!$value$plusargs("shift_fill=%d", cycles)) cycles = 0;
     return cycles;
   endfunction
 
-  // The RTL top ties every tile's scan input low, since the chains are stitched only in the layout.
-  // With a tile netlist inside the RTL top we force fresh bits onto each tile's own chains instead.
-  logic [7:0][7:0] tile_scan_in = '0;
-
-  function automatic void force_tile_chains();
-    for (int t = 0; t < TILES; t++) tile_scan_in[t] = 8'(rand32());
-    force dut.u_tile0.scan_in = tile_scan_in[0];
-    force dut.u_tile1.scan_in = tile_scan_in[1];
-    force dut.u_tile2.scan_in = tile_scan_in[2];
-    force dut.u_tile3.scan_in = tile_scan_in[3];
-    force dut.u_tile4.scan_in = tile_scan_in[4];
-    force dut.u_tile5.scan_in = tile_scan_in[5];
-    force dut.u_tile6.scan_in = tile_scan_in[6];
-    force dut.u_tile7.scan_in = tile_scan_in[7];
-  endfunction
-
-  function automatic void release_tile_chains();
-    release dut.u_tile0.scan_in;
-    release dut.u_tile1.scan_in;
-    release dut.u_tile2.scan_in;
-    release dut.u_tile3.scan_in;
-    release dut.u_tile4.scan_in;
-    release dut.u_tile5.scan_in;
-    release dut.u_tile6.scan_in;
-    release dut.u_tile7.scan_in;
-  endfunction
-
   // One shift cycle, scan_clk0 rising at its start and the other columns 1 ns apart
-  task automatic shift_cycle(bit tile_chains);
+  task automatic shift_cycle();
     scan_clk0 = 1'b1;
     scan_clk2 = 1'b0;
     #0.1 check_shift_outputs();
@@ -1177,40 +1150,45 @@ module hsr_tb;
     #0.1 check_shift_outputs();
     #0.4;
     scan_in = 16'(rand32());
-    if (tile_chains) force_tile_chains();
     #0.5;
   endtask
 
+  // The RTL top ties every tile's scan input low, so a tile netlist under it shifts zeros in.
+  // With +shift_traffic=N the run first sends N random quad pairs over all tiles, so that the
+  // tiles' flops hold the data of real traffic, which the shift then moves along the chains.
   task automatic run_shift();
     realtime shift_from;
     realtime shift_to;
     int fill;
-    bit tile_chains;
+    int traffic;
     fill = shift_fill();
-    tile_chains = $test$plusargs("shift_tile_chains");
+    if (!$value$plusargs("shift_traffic=%d", traffic)) traffic = 0;
     power_up();
     wait_edges(12);
+    if (traffic > 0) begin
+      surv_mode = SURV_ALWAYS;
+      traffic_after_reset(traffic);
+      wait_idle(20 * traffic + 3000, "shift traffic");
+    end
     clock_on = 1'b0;
     #2;
     scan_en = 1'b1;
     scan_in = 16'(rand32());
-    if (tile_chains) force_tile_chains();
     #1;
 
     // Fill the chains before the power window opens
-    repeat (fill) shift_cycle(tile_chains);
+    repeat (fill) shift_cycle();
 
     shift_from = $realtime;
-    repeat (120) shift_cycle(tile_chains);
+    repeat (120) shift_cycle();
     shift_to = $realtime;
     scan_clk2 = 1'b0;
     #1;
     scan_clk3 = 1'b0;
     #1;
     scan_en = 1'b0;
-    if (tile_chains) release_tile_chains();
-    $display("shift: %0d fill cycles, then 120 in the window, of 4 ns on four staggered clocks%s", fill,
-             tile_chains ? ", tile chains driven from the bench" : "");
+    $display("shift: %0d quad pairs, %0d fill cycles, then 120 in the window, of 4 ns on four staggered clocks",
+             traffic, fill);
     $display("FIGURE shift_from_ns %0.1f", shift_from);
     $display("FIGURE shift_to_ns %0.1f", shift_to);
 
