@@ -285,9 +285,13 @@ power runs of the first full pass.
        places held random data and the rest shifted the reset state out.
        The shift IR figures did not rest on the activity of a real load.
      - high
-     - The shift run shifts random data through the longest chain before its
-       window (640 cycles at the tile, with the tile's scan inputs driven by
-       the testbench, and 2,848 at the top) and keeps a window of 120 cycles.
+     - At the top the shift run shifts random data through the longest
+       chain (2,848 cycles) before its window of 120 cycles. At the tile the
+       RTL top ties the tile's scan inputs low and the testbench may not
+       drive them from inside, so the run sends 300 quad pairs first and the
+       window shifts the data they left. The reset state that the old window
+       shifted toggled more than random data does (84.6% of the tile's flops
+       in a mean cycle), so the old tile figure was high, not low.
      - sign-off ``power`` and ``ir`` of the shift configurations at both
        levels, ``make shift-toggles`` and ``make check-ir-sum``; run record
        Clean rebuild and sign-off
