@@ -324,17 +324,24 @@ $(SIGNOFF_OUT)/hsr_top-shift.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OU
 $(SIGNOFF_OUT)/hsr_top-hotcolumn.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top-hotcolumn,--only $(POWER_AND_IR))
 
-# Own scripts, each after the layouts it reads
-$(SIGNOFF_OUT)/check-ir-sum.verdict: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/$(run).verdict)
-$(foreach check,$(SIGNOFF_SCRIPTS),$(SIGNOFF_OUT)/$(check).verdict): $(TILE_GDS) $(TOP_GDS)
-$(foreach check,check-ir-sum $(SIGNOFF_SCRIPTS),$(SIGNOFF_OUT)/$(check).verdict): FORCE
+# Own scripts, after the layouts they read. They run one after another,
+# because each make below checks the stages' content stamps again, and two
+# at once would race on the same stamp files.
+$(SIGNOFF_OUT)/scripts.verdict: $(TILE_GDS) $(TOP_GDS) FORCE
 	@mkdir -p $(SIGNOFF_OUT)
-	@check=$(basename $(@F)); \
-	$(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 \
-		&& echo "$$check passed" > $@ || echo "$$check FAILED, log in $(SIGNOFF_OUT)/$$check.log" > $@; \
+	@for check in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 \
+	    && echo "$$check passed" > $(SIGNOFF_OUT)/$$check.verdict \
+	    || echo "$$check FAILED, log in $(SIGNOFF_OUT)/$$check.log" > $(SIGNOFF_OUT)/$$check.verdict; \
+	  cat $(SIGNOFF_OUT)/$$check.verdict; \
+	done > $@
+
+$(SIGNOFF_OUT)/check-ir-sum.verdict: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/$(run).verdict) FORCE
+	@$(MAKE) --no-print-directory check-ir-sum > $(SIGNOFF_OUT)/check-ir-sum.log 2>&1 \
+		&& echo "check-ir-sum passed" > $@ || echo "check-ir-sum FAILED, log in $(SIGNOFF_OUT)/check-ir-sum.log" > $@; \
 	cat $@
 
-signoff: $(foreach name,$(SIGNOFF_RUNS) check-ir-sum $(SIGNOFF_SCRIPTS),$(SIGNOFF_OUT)/$(name).verdict)
+signoff: $(foreach name,$(SIGNOFF_RUNS) check-ir-sum scripts,$(SIGNOFF_OUT)/$(name).verdict)
 	@failed=""; \
 	for run in $(SIGNOFF_RUNS); do \
 	  verdict=$$(cat $(SIGNOFF_OUT)/$$run.verdict); \
