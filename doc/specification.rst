@@ -1126,7 +1126,9 @@ straps began at 8.64 um. Sign-off then read 0.55% in the tile, and 0.56% in
 the hot-column run with M5 alone halved, at the two rows below the first M6
 strap of VDD, so both layers now run at 4.32 um. The per-sample clock gates and the gated stage
 registers keep the flops' share of the power down. The figures that count
-are sign-off's, at both levels.
+are sign-off's, at both levels. Sign-off reads power at the typical corner
+and gives each drop as a share of its 0.7 V supply, so the estimate above at
+0.63 V is the stricter of the two.
 
 Both functional and shift activity are checked. Shift toggles the flops at 250
 MHz with all clock gates open, and comes close to the functional peak. The
@@ -1166,9 +1168,11 @@ fragment visible at the end of a bin has survived with its lane bit set.
      - ``FIGURE return_latency``, at most 11
    * - ``test=shift``
      - ``scan_en`` high, the four shift clocks at 4 ns with edges 1 ns apart,
-       ``clk`` low, random ``scan_in``, then a reset and a short stream
-     - no unknown control output while shifting, the shift window for power,
-       traffic after the reset as after power-up
+       ``clk`` low, random ``scan_in``, then a reset and a short stream. For
+       power, the top's run first fills its chains with random data, and the
+       tile's run first sends random traffic whose data the window shifts
+     - no unknown control output while shifting, the shift window of 120
+       cycles for power, traffic after the reset as after power-up
    * - ``test=reset``
      - two resets in random traffic, five edges and one edge long, with
        quads, returns and survivors in flight and valid held through the
