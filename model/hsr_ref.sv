@@ -184,6 +184,7 @@ package hsr_ref_pkg;
     logic [9:0] newest_tag;
     int bin_accept_edge;
     bit state_since_quad;
+    bit bin_accepted;
     int unreturned;
 
     rast_pair rast_queue [$];
@@ -290,6 +291,7 @@ package hsr_ref_pkg;
       newest_tag = '0;
       bin_accept_edge = -1000;
       state_since_quad = 1'b0;
+      bin_accepted = 1'b0;
       unreturned = 0;
       rast_queue.delete();
       ret_queue.delete();
@@ -910,6 +912,7 @@ package hsr_ref_pkg;
             p.slot[slot] = k;
             p.present[slot] = 1'b1;
             if (k.data[127:126] == KIND_QUAD) begin
+              if (!bin_accepted) fail("rule 7: a quad accepted after reset before any bin start, so it could reach samples that no clear has written since the reset");
               if (newest_known) begin
                 logic [9:0] ahead;
                 ahead = k.data[109:100] - newest_tag;
@@ -923,6 +926,7 @@ package hsr_ref_pkg;
             end
             if (k.data[127:126] == KIND_STATE) state_since_quad = 1'b1;
             if (k.data[127:126] == KIND_BIN) begin
+              bin_accepted = 1'b1;
               bin_number = (bin_number + 1) % 256;
               seq_number = 0;
               bin_here = 1'b1;

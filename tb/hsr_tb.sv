@@ -1278,6 +1278,88 @@ module hsr_tb;
     end
   endtask
 
+  // Result queue sweep. With the survivor slots held, the first eight survivors of a round fill the
+  // survivor queues and the next six take the tile's six entries in the merge, so every later
+  // result of the round waits in the tile's result queue. A waiting result proves its place once
+  // the next result of the tile is written behind it before the release. Rounds on a tile go on
+  // until every place is proved.
+  bit place_proved [TILES][RESULT_PLACES];
+
+  function automatic string places_missing(int tile);
+    string missing;
+    missing = "";
+    for (int place = 0; place < RESULT_PLACES; place++)
+      if (!place_proved[tile][place]) missing = {missing, $sformatf(" %0d", place)};
+    return missing;
+  endfunction
+
+  task automatic queue_round(int tile, int count);
+    int first;
+    int base;
+    int low_edges;
+    int waited;
+    int release_at;
+    int held;
+    base = 0;
+    foreach (model.rets[i]) if (model.rets[i].tile == tile) base++;
+    first = model.rets.size();
+    surv_mode = SURV_HOLD;
+
+    // One lane of a distinct sample each, so that every return survives with its own mask
+    push_bin(16'd500, 16'd20, DEPTH_MAX);
+    for (int k = 0; k < count; k++) begin
+      int prim;
+      logic [3:0] lane;
+      logic [95:0] depth;
+      prim = next_prim++;
+      lane = 4'b0001 << (k / QUADS);
+      depth = random_lanes() & {4{24'h7F_FFFF}};
+      void'(push_set(tile, k % QUADS, prim, lane, depth, depth));
+      expect_mask(prim, tile, k % QUADS, lane);
+    end
+
+    // Hold until the return ready stays low or every return is in
+    low_edges = 0;
+    waited = 0;
+    while (low_edges < 6 && !sender_idle()) begin
+      @(edge_done);
+      low_edges = sample.ret_ready[0] ? 0 : low_edges + 1;
+      if (++waited > 20 * count + 200) begin
+        fail($sformatf("queue sweep on tile %0d: the returns neither went in nor stopped", tile));
+        $finish;
+      end
+    end
+    wait_edges(10);
+    release_at = edge_count;
+    surv_mode = SURV_ALWAYS;
+    wait_idle(2000, "queue sweep");
+
+    // A result's entry is written two edges after its settle, so the next one must have settled
+    // three edges before the release to count.
+    held = 2 * SURV_FIFO_DEPTH + RESULT_CREDITS;
+    for (int i = first + held; i + 1 < model.rets.size(); i++) begin
+      ret_record next;
+      next = model.rets[i + 1];
+      if (next.accept_edge < release_at && next.settle_edge + 3 <= release_at)
+        place_proved[tile][(base + i - first) % RESULT_PLACES] = 1'b1;
+    end
+  endtask
+
+  task automatic queue_sweep();
+    int rounds;
+    ret_policy = RET_INORDER;
+    rounds = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int round = 0; round < 6 && places_missing(tile) != ""; round++) begin
+        queue_round(tile, 22);
+        rounds++;
+      end
+      if (places_missing(tile) != "")
+        fail($sformatf("queue sweep: tile %0d never held a result at places%s", tile, places_missing(tile)));
+    end
+    $display("queue sweep: %0d rounds", rounds);
+  endtask
+
   task automatic run_backpressure();
     int pairs;
     bit fell;
@@ -1350,7 +1432,9 @@ module hsr_tb;
     wait_returns_sent(600, "the returns of the full order queue could not be sent");
     wait_edges(8);
     surv_mode = SURV_ALWAYS;
+    wait_idle(2000, "C6 release");
 
+    queue_sweep();
     finish_run();
     require("bin_start_while_ret_ready_low", 1);
     require("ret_ready_low_for_credit", 1);
@@ -2258,6 +2342,21 @@ module hsr_tb;
     require("settle_tie", 20);
   endtask
 
+  // Against rule 7: a quad after a reset and before any bin start. This is not one of the sign-off
+  // runs. It must fail, which shows that the model's check of the rule works.
+  task automatic run_quad_before_bin();
+    ret_policy = RET_SPREAD;
+    push_state_bin(FUNC_LESS, BOUND_NONE, 16'd40, 16'd40, DEPTH_MAX);
+    for (int k = 0; k < 8; k++) push_quad(k, k, next_prim++, 4'hF, random_lanes());
+    power_up();
+    wait_idle(500, "before the reset");
+    assert_reset(3);
+    push_state(FUNC_LESS, BOUND_NONE);
+    push_quad(2, 3, next_prim++, 4'hF, random_lanes());
+    push_bin(16'd40, 16'd40, DEPTH_MAX);
+    finish_run();
+  endtask
+
   initial begin
     model = new();
     if ($test$plusargs("verbose")) model.verbose = 1'b1;
@@ -2298,6 +2397,7 @@ module hsr_tb;
       "origin": run_origin();
       "collide": run_collide();
       "random": run_random();
+      "quad_before_bin": run_quad_before_bin();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
