@@ -11,9 +11,10 @@ parasitics, LEF, Liberty views, GDS and constraints, and with those of the
 tile, which ``make handoff`` gathers as the hand-off views describe. Supply
 enters only through 32 bumps over the block.
 
-Every figure below comes from the signed-off build of commit b9f915c, the
-build that the run record Whole sign-off of both levels describes, unless a
-table says otherwise. The tables of clock insertion are printed by ``make
+Every figure below comes from the clean rebuild of commit 863f80f, the
+build that the run record Clean rebuild and sign-off describes, unless a
+table says otherwise. Its layout is the same as that of commit b9f915c. The
+tables of clock insertion are printed by ``make
 clock-insertion``, which times the final netlists and parasitics of both
 levels flat, one corner a session.
 
@@ -107,7 +108,7 @@ inputs present 0.6 to 4.6 fF, ``clk`` 13.3 fF, each ``scan_clk<c>`` 10.5 to
 10.9 fF, ``scan_en`` 12.8 fF and ``rst_n`` 10.4 fF, and every output may
 drive up to 92 fF.
 
-Pins, budgets and capacitances are from the build of commit b9f915c.
+Pins, budgets and capacitances are from the build of commit 863f80f.
 
 Rules for the sender
 --------------------
@@ -127,11 +128,9 @@ of the interface specification, section Rules for the sender. In short:
 5. Exactly one return is sent for each quad accepted in the bin, and shaders
    never discard samples.
 6. State packets come only between primitives.
-
-After every reset, a bin start must also be accepted before the first quad,
-and a state packet should come before it too. The interface specification
-gives the bin origin no reset value, and the reference model rejects a quad
-that has neither before it. This rule is not among the numbered ones there.
+7. After every reset, a bin start is accepted before the first quad, since
+   the bin origin has no reset value. The testbench also sends a state
+   packet before it.
 
 Clocks
 ------
@@ -272,7 +271,7 @@ falls, the last at ``rast0_ready``.
 Column clock gates at SS: ``clk`` rises there 96.1 to 114.3 ps after its
 pin, and ``scan_clk<c>`` falls there 66.6 to 76.0 ps after its own pin.
 
-From the build of commit b9f915c.
+From the build of commit 863f80f.
 
 .. list-table:: Clock insertion delay at FF (ps)
    :header-rows: 1
@@ -375,7 +374,7 @@ falls, the last at ``rast0_ready``.
 Column clock gates at FF: ``clk`` rises there 51.4 to 64.4 ps after its pin,
 and ``scan_clk<c>`` falls there 35.7 to 40.9 ps after its own pin.
 
-From the build of commit b9f915c.
+From the build of commit 863f80f.
 
 Column 0 holds the intake at the west end and the reset synchronizer, and
 column 3 the return intake and the merge at the east end, which is why the
@@ -542,7 +541,7 @@ beside the top's database, and sign-off takes them from
      - VDD
      - VSS
 
-From the build of commit b9f915c.
+From the build of commit 863f80f.
 
 The outer columns sit 7.3 um inside the west and east die edges, so a 16 um
 pad there reaches 0.7 um past the edge. The chip's bump plan must allow for
@@ -578,7 +577,7 @@ power is not included.
      - 7.2
      - 8.64, 12.3
 
-From the build of commit b9f915c.
+From the build of commit 863f80f.
 
 The block's figures include the tiles. The hot-column run gives all eight
 tiles the power of a busy one although only two are, so its current is a
@@ -621,7 +620,7 @@ at the workload's power, 0.5% in the tile and 1.9% at the top.
      - 1.257%
      - 1.928%
 
-From the build of commit b9f915c.
+From the build of commit 863f80f.
 
 Sign-off feeds the block at its bumps as ideal sources, so the drop in the
 package and in the chip's own grid up to the bumps is not in these figures.
@@ -656,11 +655,12 @@ them. The views leave out the following.
 - The spread of clock arrival over the registers. The tile's view has one
   earliest and one latest clock tree path from ``clk``, where the tables
   above give every register.
-- Functional timing of the top. Its views are written from the shift mode,
-  where ``clk`` is held low, so their arcs refer to the shift clocks only
-  and none to ``clk``. A parent that reads them in its functional mode sees
-  the ports untimed. We checked this in the SS view, and ``make handoff``
-  copies the views as they are.
+- Scan timing of the top. Its views are written from the functional mode,
+  where ``scan_en`` is held low, so they have the arcs of ``clk`` and none
+  of the shift clocks or of ``scan_en``. The shift SDC on the netlist with
+  its parasitics gives the shift timing. The tile's views come from the
+  shift mode and keep ``scan_en``, because the top's functional mode holds
+  that pin itself.
 - The reset assertion. No arc runs from ``rst_n`` to the readies and the
   survivor valids, and the timer follows that path only when its preset and
   clear arcs are enabled, as ``make clock-insertion`` does.
@@ -673,12 +673,4 @@ Open points
 - No simulation has made a capture after a load. The scan flush loads and
   unloads with ``scan_en`` held high, so the capture window rests on the
   timing figures above.
-- The signed-off build holds no views of the top. Those described here were
-  written by the views stage, as ``make abstract-top`` runs it, from the
-  final database of that build into a separate folder, and only at SS.
-- The top's views lack ``clk``, as described under Timing views, and need to
-  be written from the functional mode before a parent can time the block by
-  them.
-- The rule that a bin start must precede the first quad after reset is not
-  in the interface specification's numbered rules.
 - Insertion delay was measured at SS and FF only, not at TT.
