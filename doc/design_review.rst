@@ -285,13 +285,17 @@ power runs of the first full pass.
        places held random data and the rest shifted the reset state out.
        The shift IR figures did not rest on the activity of a real load.
      - high
-     - At the top the shift run shifts random data through the longest
-       chain (2,848 cycles) before its window of 120 cycles. At the tile the
-       RTL top ties the tile's scan inputs low and the testbench may not
-       drive them from inside, so the run sends 300 quad pairs first and the
-       window shifts the data they left. The reset state that the old window
-       shifted toggled more than random data does (84.6% of the tile's flops
-       in a mean cycle), so the old tile figure was high, not low.
+     - Neither level's power run can fill every chain with random data. At
+       the tile the RTL top ties the tile's scan inputs low, at the top the
+       tiles are simulated as RTL whose scan outputs are tied low, and the
+       testbench may not reach inside the design. A fill of 2,848 cycles at
+       the top reached only column 0 and left 10.4% of the top's flops
+       toggling. Both levels therefore send 300 quad pairs first, and the
+       window shifts the data they left (52.5% of the tile's flops toggle
+       in a mean cycle, near the 50% of random data). The reset state that
+       the old window shifted toggled more (84.6% in the tile, 52.8% at the
+       top), because every scan flop inverts, so the runs of b9f915c remain
+       an upper bound and passed.
      - sign-off ``power`` and ``ir`` of the shift configurations at both
        levels, ``make shift-toggles`` and ``make check-ir-sum``; run record
        Clean rebuild and sign-off

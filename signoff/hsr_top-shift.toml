@@ -6,8 +6,11 @@ include = ["signoff/hsr_top.toml", "signoff/hsr_top-shift.tile.toml"]
 [power]
 mode = "shift"
 # The shift run holds clk low and runs the scan clocks at 4 ns, the
-# period that the shift mode signs off. Random data is shifted through the
-# longest chain (2,844 cells) before the window opens.
-workload = "test=shift +period_ns=4.0 +shift_fill=2848"
+# period that the shift mode signs off. The tiles are simulated as their
+# RTL here, whose scan outputs are tied low, so random data from scan_in
+# would reach only column 0. The run therefore sends random traffic first,
+# as the tile's run does, and the window shifts the data that it left in
+# the top's registers.
+workload = "test=shift +period_ns=4.0 +shift_traffic=300"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"
