@@ -565,11 +565,11 @@ power is not included.
      - 64.1
      - 4.0
      - 4.13, 5.9
-   * - Shift, 250 MHz, every clock gate open
-     - 72.53
-     - 103.6
-     - 6.5
-     - 8.34, 11.9
+   * - Shift, 250 MHz, every clock gate open, after traffic
+     - 57.64
+     - 82.3
+     - 5.1
+     - 6.58, 9.4
    * - Hot column, one quad and one return per cycle into each tile of
        one column
      - 80.24
@@ -582,9 +582,10 @@ From the build of commit 863f80f.
 The block's figures include the tiles. The hot-column run gives all eight
 tiles the power of a busy one although only two are, so its current is a
 bound. At 1.25 times the worst power the block draws 143.3 mA per rail. The
-shift runs of this build shifted data through part of each chain only
-(finding Q2 of the design review), so the shift figures will change with the
-next sign-off.
+shift figures come from the shift runs after 300 quad pairs of traffic
+(run shift-traffic-11d8cb8 for the top). Shifting the reset state instead
+drew 72.53 mW (8.34 mW a tile), because every scan flop inverts, and stays
+below the hot column too.
 
 The limit on static drop is 3% of the rail at 1.25 times the worst power,
 from the bump to any cell. A cell in a tile sees the drop of the top's grid
@@ -602,22 +603,22 @@ at the workload's power, 0.5% in the tile and 1.9% at the top.
    * - Tile
      - 0.5%
      - 0.185%, 0.201%
-     - 0.093%, 0.092%
+     - 0.081%, 0.084%
      - 0.261%, 0.287%
    * - Top, tiles included as loads
      - 1.9%
      - 1.081%, 1.205%
-     - 0.610%, 0.913%
+     - 0.497%, 0.721%
      - 1.105%, 1.255%
    * - Sum of the worse rail of each level
      - 2.4%
      - 1.406%
-     - 1.006%
+     - 0.805%
      - 1.542%
    * - Sum at 1.25 times
      - 3%
      - 1.758%
-     - 1.257%
+     - 1.007%
      - 1.928%
 
 From the build of commit 863f80f.

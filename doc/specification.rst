@@ -1131,7 +1131,12 @@ and gives each drop as a share of its 0.7 V supply, so the estimate above at
 0.63 V is the stricter of the two.
 
 Both functional and shift activity are checked. Shift toggles the flops at 250
-MHz with all clock gates open, and comes close to the functional peak. The
+MHz with all clock gates open. In the clean rebuild the block drew 57.6 mW
+in shift (6.58 mW a tile), between the spread workload's 44.9 mW and the hot
+column's bound of 80.2 mW, so the hot column sets the grid. Every scan flop
+inverts, so shifting a chain of equal values toggles every flop in every
+cycle. Shifting the reset state right after reset drew 72.5 mW (8.34 mW a
+tile), still below the hot column, and both passed their IR limits. The
 functional activity comes from two runs. The spread workload brings two quads
 and two returns per cycle over the eight tiles, so each tile is only a quarter
 busy. The hot-column run sends one quad and one return per cycle to each of
