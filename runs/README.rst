@@ -175,6 +175,94 @@ the file named in the last column.
      -
      -
      - ``signoff_both_levels.rst``
+   * - make-signoff-f8d0e69
+     - f8d0e69
+     - both
+     - clean rebuild by ``make signoff``, stopped: shift and hot-column runs cut to power alone, top power runs without the tile's report
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clean_rebuild.rst``
+   * - make-signoff-99bdad9
+     - 99bdad9
+     - both
+     - clean rebuild, stopped: tile design check FAIL (bench reached inside), four own scripts failed on a stamp race
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clean_rebuild.rst``
+   * - make-signoff-863f80f
+     - 863f80f
+     - hsr_tile
+     - clean rebuild, whole sign-off, PASS
+     - +46.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 4,034
+     - ``clean_rebuild.rst``
+   * - make-signoff-863f80f
+     - 863f80f
+     - hsr_top
+     - clean rebuild, whole sign-off, still running at this record
+     - 
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - ``clean_rebuild.rst``
+   * - make-signoff-863f80f (shift, hot column)
+     - 863f80f
+     - both
+     - power and IR, PASS (top shift with a random fill that reached column 0 only)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clean_rebuild.rst``
+   * - shift-traffic-11d8cb8
+     - 11d8cb8, build of 863f80f
+     - hsr_top
+     - power and IR in shift after traffic, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clean_rebuild.rst``
+   * - release-30b67bd
+     - 30b67bd, build of 863f80f
+     - both
+     - ``signoff run --release``, tile PASS, top still running
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clean_rebuild.rst``
+   * - handoff-863f80f
+     - 863f80f
+     - both
+     - ``make handoff``, SDC check 14 of 14 within 0.5 ps; ``make handoff-test`` passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clean_rebuild.rst``
 
 Cell areas of sign-off runs are sign-off's ``cell_area_um2``.
 
