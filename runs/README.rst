@@ -211,13 +211,13 @@ the file named in the last column.
    * - make-signoff-863f80f
      - 863f80f
      - hsr_top
-     - clean rebuild, whole sign-off, still running at this record
-     - 
+     - clean rebuild, whole sign-off, PASS
+     - +25.3
      - 0
-     - 
+     - +9.0
      - 0
-     - 
-     - 
+     - 0
+     - 3,159
      - ``clean_rebuild.rst``
    * - make-signoff-863f80f (shift, hot column)
      - 863f80f
@@ -244,7 +244,7 @@ the file named in the last column.
    * - release-30b67bd
      - 30b67bd, build of 863f80f
      - both
-     - ``signoff run --release``, tile PASS, top still running
+     - ``signoff run --release``, tile PASS, top PASS
      -
      -
      -

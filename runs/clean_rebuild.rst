@@ -11,6 +11,9 @@ ran on that build:
    ln -s /var/cache/hsr/clean3/build build     # an empty folder
    make -j6 signoff NUM_THREADS=8 SIGNOFF_JOBS=4
 
+It ended with ``make signoff: every level and script passed`` after
+15,528 s (4 h 19 min), the whole runs taking 111 minutes (tile) and 142
+minutes (top) with four jobs each, on a machine shared with the release runs.
 The make target synthesizes and lays out both levels, writes the tile's
 views, builds the hand-off chain descriptions, then runs the whole sign-off
 of each level, the shift and hot-column power runs of each level, the own
@@ -67,8 +70,8 @@ Verdicts
      - SIGNOFF PARTIAL hsr_tile-hotcolumn (not signed off): 2 passed
      - 30 min
    * - ``hsr_top``
-     - still running when this was written; every finished check passed
-     - 
+     - SIGNOFF PASS hsr_top: 31 passed; not applicable: frozen, antenna, faults
+     - 142 min
    * - ``hsr_top-shift``, power and IR
      - SIGNOFF PARTIAL hsr_top-shift (not signed off): 2 passed (power 56.23 mW, IR 0.716%; fill reached column 0 only)
      - 32 min
@@ -77,7 +80,7 @@ Verdicts
      - 32 min
    * - Own scripts
      - check-floorplan, check-clocks, check-flat-timing, scan-flush-tile,
-       scan-flush-top, reset-x-check passed; check-ir-sum waits for the top's whole run
+       scan-flush-top, reset-x-check passed; check-ir-sum passed
      -
 
 Tile
@@ -159,12 +162,97 @@ commit cba6169, which the release runs use, catches 30 of 30 and 17 of 20.
 Top
 ---
 
-The top's whole run was still running when this record was written. Every
-check that had finished had passed: lock, rebuilt, size, design, structure,
-placement, lvs, rtl, grid, equiv, crossings, electrical, parasitics, slack,
-corners, power, routing, coverage, macros, bench, ir, exceptions, clocks,
-constrained, sdc and gatesim. The DRC deck, the mutants and the level, goal,
-fault and record checks were still to come.
+Every check of the top passed, the level check among them (``hsr_tile:
+build/signoff/hsr_tile/report.json says PASS``). Its worst paths in each mode
+and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func
+     - SS
+     - +25.3
+     - ``rast0_data[118]`` to ``u_intake.g_slot[0].tail_item[115]``
+     - +27.5
+     - ``u_merge.buffer_read_pointer[19]`` to ``u_ret_xbar3.g_row[1].depth[28]`` (SI)
+   * - func
+     - TT
+     - +159.0
+     - ``u_tile7/scan_out[3]`` to ``scan_out[11]``
+     - +19.7
+     - as at SS
+   * - func
+     - FF
+     - +202.3
+     - ``u_tile7/scan_out[3]`` to ``scan_out[11]``
+     - +9.0
+     - ``u_merge.g_tile[3].g_entry[3].stored[15]`` to ``u_merge.g_tile[3].g_entry[0].stored[15]`` (SI)
+   * - shift
+     - SS
+     - +126.5
+     - ``u_tile7/scan_out[3]`` to ``scan_out[11]``
+     - +27.5
+     - as func at SS
+   * - shift
+     - FF
+     - +251.2
+     - ``u_tile7/scan_out[3]`` to ``scan_out[11]``
+     - +9.0
+     - as func at FF
+   * - capture
+     - SS
+     - +25.3
+     - as func
+     - +27.5
+     - as func
+   * - capture
+     - FF
+     - +202.3
+     - as func
+     - +9.0
+     - as func
+
+.. code-block:: text
+
+   PASS  levels    hsr_tile: build/signoff/hsr_tile/report.json says PASS
+   PASS  mutants   all: 100 % (at least 85), 30 of 30 caught; control: 100 %, 20 of 20 caught
+   PASS  ir        drop/VDD: 1.0809 % (at most 1.9); drop/VSS: 1.205 % (at most 1.9), 8.44 mV at hold33330
+   PASS  goals     die_area_um2: 71667 (at most 71668)
+   PASS  rebuilt   signoff/hsr_top.bumps.toml, signoff/hsr_top-shift.tile.toml,
+                   signoff/hsr_top-hotcolumn.tile.toml, doc/scan_chains_top.rst equal the build's
+   PASS  drc       ran 258 rules, no marker beyond the stock ones
+
+The top has 19,704 placed cells of its own (213,864 with the eight tiles'),
+clock latency 363.5 ps and skew 21.4 ps at SS, and 44.87 mW of workload
+power of which the tiles draw 33.07 mW. The hot-column run drew 80.24 mW
+(1.255%), and the shift run with the random fill 56.23 mW (0.716%).
+
+Own scripts
+-----------
+
+.. code-block:: text
+
+   Slack by mode and corner (ps), flat through the tile netlists
+   scene          setup WNS   setup TNS  hold WNS    hold TNS
+   func ss             14.1         0.0      27.8         0.0
+   func ff            178.3         0.0       9.2         0.0
+   shift ss            96.8         0.0      27.8         0.0
+   shift ff           235.6         0.0       9.2         0.0
+   PASS flat timing: no negative slack in any mode or corner
+   PASS tile func ss clk: insertion 222.0 ps (at most 350, aim 250 met)
+   PASS tile func ss clk: skew 21.8 ps (at most 80)
+   PASS hierarchy capture ss clk: insertion 375.7 ps over 45454 registers (at most 600)
+   PASS hierarchy capture ss clk: skew 28.2 ps (at most 100)
+
+The floorplan and scan check, the scan flush of the 8 tile chains and the 16
+top chains with the four staggered clocks, and the four-state reset check
+passed as well.
 
 Shift activity
 --------------
@@ -225,11 +313,17 @@ lies below both.
 IR sum
 ------
 
-The IR sum of ``make signoff`` waits for the top's whole run. Run by hand on
-the reports that exist, with the top's shift drop from
-shift-traffic-11d8cb8, it passed the shift sum (0.805% at the workload's
-power, 1.007% at 1.25 times) and the hot-column sum (1.542%, 1.928%). The
-functional sum needs the top's whole-run report.
+``make check-ir-sum`` in the same run added the drops of the two levels:
+
+.. code-block:: text
+
+   PASS func IR drop sum: 1.406% at the workload's power (at most 2.4%), 1.758% at 1.25 times (at most 3.0%)
+   PASS shift IR drop sum: 0.801% at the workload's power (at most 2.4%), 1.001% at 1.25 times (at most 3.0%)
+   PASS hotcolumn IR drop sum: 1.542% at the workload's power (at most 2.4%), 1.928% at 1.25 times (at most 3.0%)
+
+Its shift sum used the top's run with the random fill (0.716%). With the
+top's drop of shift-traffic-11d8cb8 (0.721%) it is 0.805%, and 1.007% at
+1.25 times, by the same script on those reports.
 
 Release runs
 ------------
@@ -246,7 +340,10 @@ that the clean rebuild wrote for the top.
              PASS  mutants  all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
                             control: 85 % (at least 70), 17 of 20 caught
              PASS  gatesim  synth/test=workload: passes from seed1, seed2, seed3, ones
-   hsr_top   still running when this was written
+   hsr_top   SIGNOFF PASS hsr_top: 31 passed; not applicable: frozen, antenna, faults  (8,607 s)
+             PASS  mutants  all: 100 % (at least 85), 30 of 30 caught
+                            control: 100 % (at least 70), 20 of 20 caught
+             PASS  levels   hsr_tile: build/signoff/hsr_tile/report.json says PASS
 
 Hand-off
 --------

@@ -1,0 +1,104 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the reconciler built from commit 863f80f, rebuilt from a
+fresh clone with an empty build folder by ``make signoff``. The design
+sources of that commit (RTL, constraints, flow scripts and settings) are the
+same at commit 30b67bd, whose testbench and sign-off configuration the
+release runs used on that build. The RTL last changed at commit 1a1cb71.
+
+.. list-table:: Verdicts
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff`` (whole run, commit 863f80f)
+     - ``signoff run --release`` (commit 30b67bd, same build)
+   * - ``hsr_tile``
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed under the release bars
+   * - ``hsr_top``
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 31 checks passed under the release bars
+
+The shift and hot-column power runs of both levels, the IR sum and every
+own script (floorplan and scan targets, insertion and skew, flat timing,
+scan flush of both levels, four-state reset check) passed. The run
+record is Clean rebuild and sign-off in ``runs/``.
+
+The worst slack over every mode and corner is +46.7 ps of setup (shift, SS)
+and +12.5 ps of hold (FF) in the tile, and +25.3 ps of setup (func and
+capture, SS) and +9.0 ps of hold (FF) at the top. Flat timing across the
+hierarchy gave +14.1 ps and +9.2 ps. The static IR drop of the worse rail is
+0.201% in the tile and 1.205% at the top under the workload (sum 1.758% at
+1.25 times), 0.084% and 0.721% in shift after traffic (1.007%), and 0.287%
+and 1.255% in the hot column (1.928%), against 3% at 1.25 times.
+
+Hand-off
+--------
+
+``make handoff`` on the same build wrote the views listed in the README
+and in ``doc/handoff.rst``: for the tile its LEF, Liberty at SS, TT and FF,
+GDS, final netlist and SPEF at SS, TT and FF; for the top its merged GDS,
+final netlist with the tile's netlist beside it, SPEF, LEF and Liberty at SS,
+TT and FF; one SDC per mode and corner for each level; the chain
+descriptions and chain files; and a manifest of 38 files with their md5 sums.
+Every written SDC was read back in a fresh session and gave the same worst
+setup and hold slack as the project's constraints in all 14 cases of level,
+mode and corner (largest difference 0.00 ps), and ``make handoff-test``
+showed the check failing on each of its four bad inputs. The chain
+descriptions in ``doc/`` equal the built ones, which sign-off's rebuilt
+check holds. The integration notes are ``doc/integration.rst``.
+
+What was run
+------------
+
+- ``make -j6 signoff`` from a fresh clone of commit 863f80f, every level
+  and script.
+- ``signoff run --release`` on ``hsr_tile`` and ``hsr_top`` at commit
+  30b67bd, on the build of that clean rebuild.
+- ``make handoff``, ``make handoff-test`` and ``make clock-insertion`` on a
+  copy of the same build.
+- The top's shift power and IR run after traffic, at commit 11d8cb8 on the
+  same build (shift-traffic-11d8cb8): 57.64 mW, 0.721%.
+- ``make model`` at commit 0fb024b, beside a layout: every model passed
+  and every mutant failed as it must.
+- The test command of CI (``.ci/run``) on a fresh clone of commit 30b67bd
+  with an empty HOME: 6 passed, 0 failed, in 1,513 s on a machine running sign-off beside it.
+
+What was not run
+----------------
+
+- No simulation makes a capture after a load. The capture window rests on
+  the timing figures in the chain description and the integration notes.
+- ``runs/signoff.csv`` was not written again. The record check of both
+  whole runs and both release runs passed against it, so every recorded
+  figure of the clean rebuild lies within 2% of it. Sign-off refuses
+  ``--record`` in a release run, and a whole run of its own for it was not
+  made.
+
+Open items
+----------
+
+- Three mutants of the tile survive the bench of commit cba6169 (a tag
+  write enable of one sample stuck at 0, bank 2's reset stuck at 0, and the
+  quad stage's reset value of ``in_valid`` inverted). ``tb/README.rst``
+  gives the argument that no legal traffic can show any of them, and the
+  model now fails any run that breaks the sender rule that two of the
+  arguments rest on.
+- The tile's shift power run cannot fill the tile's chains with random
+  data: the top's RTL ties the tiles' scan inputs low and the testbench may
+  not reach inside the design. It shifts the data that 300 quad pairs left
+  in the flops (52.5% of the flops toggle in a mean cycle, against 84.6% in
+  the earlier window that shifted the reset state). The top's run fills
+  every chain with random data.
+- Chains are balanced within one flop, not exactly equal (tile 637 or 638,
+  top 2,839 to 2,844), because the flop counts are not multiples of the
+  chain counts and no logic was added to pad them.
+- The top's hot-column run gives all eight tiles the hot tile's power, so
+  its drop is a bound rather than a figure of that traffic.
+- The outer bump pads of the block's 8 x 4 grid reach 0.7 um past the die
+  edge (integration notes, section Power), which the chip's bump plan must
+  allow for.
