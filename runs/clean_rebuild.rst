@@ -44,9 +44,9 @@ behind:
 Layout
 ------
 
-The layout of the clean build is the layout of commit b9f915c: every
-netlist, DEF and SPEF and the tile's Liberty views came out byte for byte the
-same, and the figures below equal the earlier ones wherever the inputs of
+The layout of the clean build is the layout of commit b9f915c: both
+levels' synthesized and final netlists, final DEF and SPEF, and the tile's
+three Liberty views have the same md5 sums as in the b9f915c build, and the figures below equal the earlier ones wherever the inputs of
 the run did not change. Synthesis and layout of both levels took about 25
 minutes on 8 threads (tile 4.6 minutes from floorplan to views, top 9
 minutes), on a machine shared with other runs.
