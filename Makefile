@@ -278,7 +278,8 @@ chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb
 # instead. Every run of the top reads the tile's whole-run report (its
 # verdict in the level check, its views' power elsewhere), so it waits for
 # the tile's whole run. The top's inputs that come from the build
-# (bump feed points, and the tile's power in shift and in the hot column)
+# (bump feed points, and the tile's power in shift, in shift after
+# traffic and in the hot column)
 # are written into signoff/ before the top's runs. The shift and hot-column
 # runs judge power and IR drop only, since every other check is the same as
 # in the whole run. The chain descriptions of the hand-off are built first,
@@ -287,10 +288,11 @@ chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top reset-x-check
-SIGNOFF_RUNS := hsr_tile hsr_tile-shift hsr_tile-hotcolumn hsr_top hsr_top-shift hsr_top-hotcolumn
+SIGNOFF_RUNS := hsr_tile hsr_tile-shift hsr_tile-shifttraffic hsr_tile-hotcolumn \
+	hsr_top hsr_top-shift hsr_top-shifttraffic hsr_top-hotcolumn
 POWER_AND_IR := power,ir
 SIGNOFF_FIGURES := $(BUILD)/figures/hsr_top.bumps.toml $(BUILD)/figures/hsr_top-shift.tile.toml \
-	$(BUILD)/figures/hsr_top-hotcolumn.tile.toml
+	$(BUILD)/figures/hsr_top-shifttraffic.tile.toml $(BUILD)/figures/hsr_top-hotcolumn.tile.toml
 
 # $(call signoff_run,name,options): passes on SIGNOFF PASS, or PARTIAL with nothing failed or open
 define signoff_run
@@ -311,16 +313,21 @@ $(SIGNOFF_OUT)/hsr_tile.verdict: $(TILE_GDS) $(TILE_VIEWS) $(word 1,$(HANDOFF_CH
 	$(call signoff_run,hsr_tile)
 $(SIGNOFF_OUT)/hsr_tile-shift.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
 	$(call signoff_run,hsr_tile-shift,--only $(POWER_AND_IR))
+$(SIGNOFF_OUT)/hsr_tile-shifttraffic.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
+	$(call signoff_run,hsr_tile-shifttraffic,--only $(POWER_AND_IR))
 $(SIGNOFF_OUT)/hsr_tile-hotcolumn.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
 	$(call signoff_run,hsr_tile-hotcolumn,--only $(POWER_AND_IR))
 
-$(SIGNOFF_FIGURES) &: $(TOP)/pnr/3_pdn.odb $(SIGNOFF_OUT)/hsr_tile-shift.verdict $(SIGNOFF_OUT)/hsr_tile-hotcolumn.verdict
+$(SIGNOFF_FIGURES) &: $(TOP)/pnr/3_pdn.odb $(SIGNOFF_OUT)/hsr_tile-shift.verdict $(SIGNOFF_OUT)/hsr_tile-shifttraffic.verdict \
+		$(SIGNOFF_OUT)/hsr_tile-hotcolumn.verdict
 	$(PYTHON_EXE) scripts/signoff_figures.py --build $(BUILD) --signoff-out $(SIGNOFF_OUT) --commit
 
 $(SIGNOFF_OUT)/hsr_top.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(HANDOFF_CHAIN_DESCRIPTIONS) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top)
 $(SIGNOFF_OUT)/hsr_top-shift.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top-shift,--only $(POWER_AND_IR))
+$(SIGNOFF_OUT)/hsr_top-shifttraffic.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
+	$(call signoff_run,hsr_top-shifttraffic,--only $(POWER_AND_IR))
 $(SIGNOFF_OUT)/hsr_top-hotcolumn.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top-hotcolumn,--only $(POWER_AND_IR))
 

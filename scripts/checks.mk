@@ -16,9 +16,11 @@ CHECK_TOP_SPEF ?= $(BUILD)/hsr_top/pnr/9_final.spef
 HIERARCHY_ENV = TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF)
 
-# Sign-off reports with the IR drop of each level, functional, shift and hot column
+# Sign-off reports with the IR drop of each level: functional, shift (the
+# bound), shift after traffic and hot column
 IR_FUNC_REPORTS ?= $(BUILD)/signoff/hsr_tile/report.json $(BUILD)/signoff/hsr_top/report.json
 IR_SHIFT_REPORTS ?= $(BUILD)/signoff/hsr_tile-shift/report.json $(BUILD)/signoff/hsr_top-shift/report.json
+IR_SHIFT_TRAFFIC_REPORTS ?= $(BUILD)/signoff/hsr_tile-shifttraffic/report.json $(BUILD)/signoff/hsr_top-shifttraffic/report.json
 IR_HOT_REPORTS ?= $(BUILD)/signoff/hsr_tile-hotcolumn/report.json $(BUILD)/signoff/hsr_top-hotcolumn/report.json
 
 # Lower limits for a run that must fail, such as CLOCK_LIMITS="TILE_SKEW_PS=10"
@@ -45,16 +47,18 @@ check-flat-timing: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 
 # IR drop of the two levels added up
 check-ir-sum:
-	$(PYTHON_EXE) scripts/ir_sum.py --func $(IR_FUNC_REPORTS) --shift $(IR_SHIFT_REPORTS) --hotcolumn $(IR_HOT_REPORTS)
+	$(PYTHON_EXE) scripts/ir_sum.py --func $(IR_FUNC_REPORTS) --shift $(IR_SHIFT_REPORTS) \
+		--shifttraffic $(IR_SHIFT_TRAFFIC_REPORTS) --hotcolumn $(IR_HOT_REPORTS)
 
 # Share of flops toggling in a shift cycle, from the shift runs' activity
 shift-toggles:
 	$(PYTHON_EXE) scripts/shift_toggles.py --period-ns 4.0 \
-		$(BUILD)/signoff/hsr_tile-shift/activity/activity.tcl $(BUILD)/signoff/hsr_top-shift/activity/activity.tcl
+		$(foreach run,hsr_tile-shift hsr_top-shift hsr_tile-shifttraffic hsr_top-shifttraffic,$(BUILD)/signoff/$(run)/activity/activity.tcl)
 
 # Each check above failing on purpose: faults in copies of the placed or
 # routed databases, and made-up IR reports whose drops add up too high or
-# whose power comes from the wrong run, shift activity that can't be read,
+# whose power comes from the wrong run (a shift bound taken from the run
+# after traffic among them), shift activity that can't be read,
 # and build figures from the wrong run or without a rail's bumps
 test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
 	$(CHECK_ENV) PNR="$(PNR)" TILE_DIR=$(BUILD)/hsr_tile/pnr TOP_DIR=$(BUILD)/hsr_top/pnr OUT=$(CHECKS_OUT)/faults \
@@ -64,6 +68,11 @@ test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
 		--func tests/cases/ir_sum/hsr_tile/report.json tests/cases/ir_sum/hsr_top/report.json \
 		--shift tests/cases/ir_sum/hsr_tile-shift/report.json tests/cases/ir_sum/hsr_top-shift/report.json \
 		--hotcolumn tests/cases/ir_sum/hsr_tile-hotcolumn/report.json tests/cases/ir_sum/hsr_top-hotcolumn/report.json
+	$(PYTHON_EXE) scripts/ir_sum.py \
+		--func tests/cases/ir_sum_bound/hsr_tile/report.json tests/cases/ir_sum_bound/hsr_top/report.json \
+		--shift tests/cases/ir_sum_bound/hsr_tile-shift/report.json tests/cases/ir_sum_bound/hsr_top-shift/report.json \
+		--hotcolumn tests/cases/ir_sum_bound/hsr_tile-hotcolumn/report.json tests/cases/ir_sum_bound/hsr_top-hotcolumn/report.json \
+		| grep -q '^FAIL shift hsr_tile: .* has the power of the run .*shift_traffic'
 	for activity in tests/cases/shift_toggles/*.tcl; do \
 		! $(PYTHON_EXE) scripts/shift_toggles.py $$activity || exit 1; \
 	done

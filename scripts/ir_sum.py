@@ -54,8 +54,10 @@ def level_drop(path, level, activity):
     else:
         run, mode = stated
         shift = "shift" in run or mode == "shift"
+        traffic = "shift_traffic" in run
         hot = "hotcolumn" in run
-        if shift != (activity == "shift") or hot != (activity == "hotcolumn"):
+        if (shift != activity.startswith("shift") or traffic != (activity == "shifttraffic")
+                or hot != (activity == "hotcolumn")):
             print(f"FAIL {activity} {level}: {path} has the power of the run {run} in mode {mode}")
             return None
     print(f"     {activity} {level}: {drop:.3f}% in {path}")
@@ -67,14 +69,19 @@ def main():
     parser.add_argument("--func", nargs=2, required=True, metavar=("TILE", "TOP"),
                         help="reports of the runs with functional activity")
     parser.add_argument("--shift", nargs=2, required=True, metavar=("TILE", "TOP"),
-                        help="reports of the runs with shift activity")
+                        help="reports of the runs with shift activity, the bound")
+    parser.add_argument("--shifttraffic", nargs=2, metavar=("TILE", "TOP"),
+                        help="reports of the shift runs after traffic")
     parser.add_argument("--hotcolumn", nargs=2, required=True, metavar=("TILE", "TOP"),
                         help="reports of the runs with one column fully busy")
     arguments = parser.parse_args()
 
     failed = 0
-    for activity, paths in (("func", arguments.func), ("shift", arguments.shift),
-                            ("hotcolumn", arguments.hotcolumn)):
+    activities = [("func", arguments.func), ("shift", arguments.shift)]
+    if arguments.shifttraffic:
+        activities.append(("shifttraffic", arguments.shifttraffic))
+    activities.append(("hotcolumn", arguments.hotcolumn))
+    for activity, paths in activities:
         drops = [level_drop(path, level, activity) for path, level in zip(paths, ("hsr_tile", "hsr_top"))]
         if None in drops:
             failed += 1

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the top's sign-off inputs that come from a build: the bump feed
-points of the top's grid stage, and each tile's power in the shift and
-hot-column runs. Each file goes to the build's figures folder and, with
+points of the top's grid stage, and each tile's power in the shift,
+shift-after-traffic and hot-column runs. Each file goes to the build's figures folder and, with
 --commit, over the committed copy in signoff/."""
 
 import argparse
@@ -57,6 +57,8 @@ def main():
     files = {
         "hsr_top.bumps.toml": bumps(options.build / "hsr_top/pnr/bumps.toml"),
         "hsr_top-shift.tile.toml": tile_power(options.signoff_out / "hsr_tile-shift/report.json", "hsr_tile-shift", "shift"),
+        "hsr_top-shifttraffic.tile.toml": tile_power(options.signoff_out / "hsr_tile-shifttraffic/report.json",
+                                                     "hsr_tile-shifttraffic", "shift after traffic"),
         "hsr_top-hotcolumn.tile.toml": tile_power(options.signoff_out / "hsr_tile-hotcolumn/report.json", "hsr_tile-hotcolumn", "hot-column"),
     }
     figures = options.build / "figures"
@@ -68,7 +70,7 @@ def main():
             changed = not committed.exists() or committed.read_text() != text
             committed.write_text(text)
             print(f"signoff/{name}: {'changed' if changed else 'unchanged'}")
-    for name in ("hsr_top-shift.tile.toml", "hsr_top-hotcolumn.tile.toml"):
+    for name in ("hsr_top-shift.tile.toml", "hsr_top-shifttraffic.tile.toml", "hsr_top-hotcolumn.tile.toml"):
         print(f"{name}: {files[name].splitlines()[-1]}")
 
 

@@ -79,11 +79,15 @@ report = "$build/signoff/hsr_tile/report.json"
 committed = "signoff/hsr_top.bumps.toml"
 built = "$build/figures/hsr_top.bumps.toml"
 
-# The shift and hot-column runs of the top give each tile the power of the
-# tile's own run in that activity, written the same way.
+# The shift, shift-after-traffic and hot-column runs of the top give each
+# tile the power of the tile's own run in that activity, written the same way.
 [[rebuilt]]
 committed = "signoff/hsr_top-shift.tile.toml"
 built = "$build/figures/hsr_top-shift.tile.toml"
+
+[[rebuilt]]
+committed = "signoff/hsr_top-shifttraffic.tile.toml"
+built = "$build/figures/hsr_top-shifttraffic.tile.toml"
 
 [[rebuilt]]
 committed = "signoff/hsr_top-hotcolumn.tile.toml"
