@@ -51,7 +51,7 @@ space := $() $()
 # $(BUILD)/LEVEL/synth/LEVEL.v and its reports.
 define synthesis
 $$(BUILD)/$(1)/synth/inputs.md5: FORCE
-	$$(call content_stamp,$$@,$(2) constraints/$(1).sdc tools/synth.tcl $$(SS_LIBS),$$(shell $$(SYNTH) --version) $(3) $(4))
+	$$(call content_stamp,$$@,$(2) constraints/$(1).sdc tools/synth.tcl $$(SS_LIBS),$$(shell $$(SYNTH) --version) $(3) $(4) CORE_PERIOD_PS=$$(CORE_PERIOD_PS))
 
 $$(BUILD)/$(1)/synth/$(1).v: $$(BUILD)/$(1)/synth/inputs.md5
 	rm -rf $$(@D)/stages
