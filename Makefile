@@ -17,6 +17,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include scripts/checks.mk
 -include scripts/integration.mk
 
+# Core clock period in ps, read by the constraints of every stage, check and
+# hand-off view, and by sign-off
+CORE_PERIOD_PS ?= 888.9
+export CORE_PERIOD_PS
+
 # Floorplan
 PLACE_SITE ?= asap7sc7p5t
 TAP_CELL ?= TAPCELL_ASAP7_75t_R
@@ -58,7 +63,7 @@ TILE_GDS := $(TILE)/gds/hsr_tile.gds
 TOP_GDS := $(TOP)/gds/hsr_top.gds
 
 COMMON_SCRIPTS := flow/common.tcl
-STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=$(PLACE_SITE) \
+STAGE_ENV = CORE_PERIOD_PS=$(CORE_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=$(PLACE_SITE) \
 	TAP_CELL=$(TAP_CELL) TIE_LOW_CELL=$(TIE_LOW_CELL) LOCKUP_LATCH_CELL=$(LOCKUP_LATCH_CELL) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	PLACE_DENSITY=$(PLACE_DENSITY) CTS_BUFFER=$(CTS_BUFFER) SETUP_MARGIN=$(SETUP_MARGIN) FILL_CELLS="$(FILL_CELLS)"
 TILE_ENV = $(STAGE_ENV) DESIGN=hsr_tile SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NETLIST) \
@@ -73,8 +78,8 @@ TOP_ENV = $(STAGE_ENV) DESIGN=hsr_top SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST)
 	MACRO_LIBS_TT=$(word 4,$(TILE_VIEWS))
 GDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile abstract-tile
-.PHONY: floorplan-top scan-top pdn-top gpl-top stitch-top place-top cts-top grt-top route-top final-top gds-top abstract-top
+.PHONY: floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile gds-tile abstract-tile
+.PHONY: floorplan-top scan-top pdn-top gpl-top stitch-top place-top cts-top grt-top route-top eco-top final-top gds-top abstract-top
 .PHONY: ci-flow check-floorplan check-floorplan-tile picture-tile picture-top chains signoff clean FORCE
 FORCE:
 
@@ -87,6 +92,7 @@ place-tile: $(TILE)/pnr/5_place.odb
 cts-tile: $(TILE)/pnr/6_cts.odb
 grt-tile: $(TILE)/pnr/7_grt.odb
 route-tile: $(TILE)/pnr/8_route.odb
+eco-tile: $(TILE)/pnr/8_eco.odb
 final-tile: $(TILE)/pnr/9_final.odb
 gds-tile: $(TILE_GDS)
 abstract-tile: $(TILE_VIEWS)
@@ -100,6 +106,7 @@ place-top: $(TOP)/pnr/5_place.odb
 cts-top: $(TOP)/pnr/6_cts.odb
 grt-top: $(TOP)/pnr/7_grt.odb
 route-top: $(TOP)/pnr/8_route.odb
+eco-top: $(TOP)/pnr/8_eco.odb
 final-top: $(TOP)/pnr/9_final.odb
 gds-top: $(TOP_GDS)
 abstract-top: $(TOP_VIEWS)
@@ -161,7 +168,11 @@ $(eval $(call stamp,$(TILE)/pnr/8_route,$(TILE)/pnr/7_grt.odb $(TILE_SDC) $(COMM
 $(TILE)/pnr/8_route.odb: $(TILE)/pnr/8_route.md5
 	$(call run,$(TILE),$(TILE_ENV) ROUTE_STEP=detailed,flow/route.tcl,8_route)
 
-$(eval $(call stamp,$(TILE)/pnr/9_final,$(TILE)/pnr/8_route.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TILE_ENV)))
+$(eval $(call stamp,$(TILE)/pnr/8_eco,$(TILE)/pnr/8_route.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/eco.tcl flow/report.tcl,$(TILE_ENV)))
+$(TILE)/pnr/8_eco.odb: $(TILE)/pnr/8_eco.md5
+	$(call run,$(TILE),$(TILE_ENV),flow/eco.tcl,8_eco)
+
+$(eval $(call stamp,$(TILE)/pnr/9_final,$(TILE)/pnr/8_eco.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TILE_ENV)))
 $(TILE)/pnr/9_final.odb $(TILE)/pnr/9_final.def $(TILE)/pnr/9_final.v &: $(TILE)/pnr/9_final.md5
 	$(call run,$(TILE),$(TILE_ENV),flow/finish.tcl,9_final)
 
@@ -216,7 +227,11 @@ $(eval $(call stamp,$(TOP)/pnr/8_route,$(TOP)/pnr/7_grt.odb $(TOP_SDC) $(TILE_VI
 $(TOP)/pnr/8_route.odb: $(TOP)/pnr/8_route.md5
 	$(call run,$(TOP),$(TOP_ENV) ROUTE_STEP=detailed,flow/route.tcl,8_route)
 
-$(eval $(call stamp,$(TOP)/pnr/9_final,$(TOP)/pnr/8_route.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/8_eco,$(TOP)/pnr/8_route.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/eco.tcl flow/report.tcl,$(TOP_ENV)))
+$(TOP)/pnr/8_eco.odb: $(TOP)/pnr/8_eco.md5
+	$(call run,$(TOP),$(TOP_ENV),flow/eco.tcl,8_eco)
+
+$(eval $(call stamp,$(TOP)/pnr/9_final,$(TOP)/pnr/8_eco.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/9_final.odb $(TOP)/pnr/9_final.def $(TOP)/pnr/9_final.v &: $(TOP)/pnr/9_final.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/finish.tcl,9_final)
 
@@ -299,7 +314,7 @@ define signoff_run
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff run $(1) $(2)"
 	@start=$$SECONDS; \
-	signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) $(2) \
+	signoff run signoff/$(1).toml -D build=$(BUILD) -D core_period_ps=$(CORE_PERIOD_PS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) $(2) \
 		> $(SIGNOFF_OUT)/$(1).log 2>&1 || true; \
 	echo "$(1): $$((SECONDS - start)) s" >> $(SIGNOFF_OUT)/$(1).log; \
 	tail -n 2 $(SIGNOFF_OUT)/$(1).log | head -n 1 > $@; \

@@ -75,14 +75,14 @@ handoff_env = DESIGN=$(1) CORNERS=$(3) SIGNOFF_MODE=$(2) SDC_FILE=constraints/$(
 # $(call handoff_case,level,mode,corner)
 define handoff_case
 $(eval $(call stamp,$(HANDOFF_WORK)/$(1)/$(2)_$(3),$(call handoff_netlist,$(1)) $(call handoff_spef,$(1),$(3)) \
-	$(call handoff_libs,$(1),$(3)) constraints/$(1).sdc $(SIGNOFF_SDC_SCRIPT) $(COMMON_SCRIPTS) flow/handoff_sdc.tcl,$(1) $(2) $(3)))
+	$(call handoff_libs,$(1),$(3)) constraints/$(1).sdc $(SIGNOFF_SDC_SCRIPT) $(COMMON_SCRIPTS) flow/handoff_sdc.tcl,$(1) $(2) $(3) CORE_PERIOD_PS=$(CORE_PERIOD_PS)))
 $(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc $(HANDOFF_WORK)/$(1)/$(2)_$(3).reference.tsv &: $(HANDOFF_WORK)/$(1)/$(2)_$(3).md5
 	$(call handoff_run,$(HANDOFF_WORK)/$(1),$(call handoff_env,$(1),$(2),$(3)) HANDOFF_STEP=write \
 		HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)/$(2)_$(3).reference.tsv,flow/handoff_sdc.tcl,$(2)_$(3)_write)
 
 $(eval $(call stamp,$(HANDOFF_WORK)/$(1)/$(2)_$(3)_check,$(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc \
 	$(call handoff_netlist,$(1)) $(call handoff_spef,$(1),$(3)) $(call handoff_libs,$(1),$(3)) \
-	$(COMMON_SCRIPTS) flow/handoff_sdc.tcl,$(1) $(2) $(3)))
+	$(COMMON_SCRIPTS) flow/handoff_sdc.tcl,$(1) $(2) $(3) CORE_PERIOD_PS=$(CORE_PERIOD_PS)))
 $(HANDOFF_WORK)/$(1)/$(2)_$(3).check.tsv: $(HANDOFF_WORK)/$(1)/$(2)_$(3)_check.md5
 	$(call handoff_run,$(HANDOFF_WORK)/$(1),$(call handoff_env,$(1),$(2),$(3)) HANDOFF_STEP=check \
 		HANDOFF_SLACKS=$$@,flow/handoff_sdc.tcl,$(2)_$(3)_check)

@@ -6,8 +6,13 @@ if {$mode ni {func shift capture}} {
 }
 
 # Clock
-# In shift the tile sees its column's shift clock on the same pin.
-set period [expr {$mode eq "shift" ? 4000 : 888.9}]
+# The core period comes from the build (CORE_PERIOD_PS), so that every
+# stage, check and hand-off view times one grade. In shift the tile sees
+# its column's shift clock on the same pin.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS, the core clock period in ps, is not set"
+}
+set period [expr {$mode eq "shift" ? 4000 : $::env(CORE_PERIOD_PS)}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

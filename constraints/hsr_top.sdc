@@ -6,6 +6,13 @@ if {$mode ni {func shift capture}} {
 }
 set shift_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 
+# The core period comes from the build (CORE_PERIOD_PS), so that every
+# stage, check and hand-off view times one grade.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS, the core clock period in ps, is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # Clocks
 if {$mode eq "shift"} {
     # Column c shifts on scan_clk<c>, rising c ns after scan_clk0.
@@ -29,7 +36,7 @@ if {$mode eq "shift"} {
     # that column's shift clock.
     set_case_analysis 0 [get_ports clk]
 } else {
-    create_clock -name clk -period 888.9 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
 
     # The shift clocks are held low outside shift, so each column's OR gate
     # passes the core clock.
@@ -60,7 +67,7 @@ set_load 5 [all_outputs]
 # rst_n is asynchronous and only clears the reset synchronizer. It gets a
 # bound of one core period from the pin to the synchronizer in place of a
 # port budget, and no hold check, since its release is synchronized.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Port budgets count from the mean clock arrival at the registers
@@ -101,7 +108,7 @@ port_budget $east [expr {$mode eq "shift" ? 1600 : 400}] \
 # Outside shift the chain ends carry no data. They get a nominal 10% of the
 # core period there, which keeps them timed and leaves the lockup latches,
 # which open half a period after the edge, their time.
-set budget [expr {$mode eq "shift" ? 1600 : 88.9}]
+set budget [expr {$mode eq "shift" ? 1600 : 0.1 * $core_period}]
 port_budget $west $budget [get_ports scan_in*] {}
 port_budget $east $budget {} [get_ports scan_out*]
 

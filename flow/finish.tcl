@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint 8_route {func shift} [list read_spef $results/8_route.spef]
+load_checkpoint 8_eco {func shift} [list read_spef $results/8_eco.spef]
 
 # Fill
 filler_placement $::env(FILL_CELLS)

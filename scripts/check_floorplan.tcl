@@ -38,7 +38,7 @@ proc newest_stage {folder {named ""}} {
     }
     set chosen ""
     set time 0
-    foreach stage {5_place 6_cts 7_grt 8_route 9_final} {
+    foreach stage {5_place 6_cts 7_grt 8_route 8_eco 9_final} {
         set path $folder/$stage.odb
         if {![file exists $path] || [file mtime $path] < $time} {
             break
@@ -185,7 +185,7 @@ proc highest_signal_wire {} {
 proc check_layers {level stage highest setting} {
     set block [ord::get_db_block]
     set limit [layer_number $highest]
-    if {$stage in {8_route 9_final}} {
+    if {$stage in {8_route 8_eco 9_final}} {
         lassign [highest_signal_wire] wire_level net
         check {$wire_level > 0 && $wire_level <= $limit && [highest_signal_pin] <= $limit} \
             "$level routing layers: signal routes up to [level_name $wire_level][expr {$net ne "" ? " ($net)" : ""}], pins up to [level_name [highest_signal_pin]] (at most $highest, $stage)"
