@@ -172,6 +172,58 @@ scan-flush-tile: $(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAINS) $(CELL_MODELS)
 scan-flush-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS) $(CELL_MODELS)
 	$(call flush,$(BUILD)/hsr_top/flush,$(SCAN_TOP_CHAINS) --tile $(SCAN_TILE_CHAINS),+define+SCAN_TOP,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST))
 
+# Scan patterns on the final netlists
+.PHONY: scan-patterns-tile scan-patterns-top test-scan-patterns
+
+PATTERN_TILE_NETLIST ?= $(BUILD)/hsr_tile/pnr/9_final.v
+PATTERN_TOP_NETLIST ?= $(BUILD)/hsr_top/pnr/9_final.v
+PATTERN_TILE_OUT ?= $(BUILD)/hsr_tile/patterns
+PATTERN_TOP_OUT ?= $(BUILD)/hsr_top/patterns
+PATTERN_CASES_OUT ?= $(BUILD)/scan_pattern_cases
+PATTERN_COUNT ?= 16
+PATTERN_SEED ?= 1
+PATTERN_ARGS ?=
+
+# The expected response comes from a run of its own, because forcing the
+# scan cells slows the simulator on every cell of the netlist. The run
+# under test then shifts the same patterns and compares.
+# $(call scan_patterns,FOLDER,TABLE ARGUMENTS,DEFINES,NETLISTS)
+define scan_patterns
+	@mkdir -p $(1)
+	$(PYTHON_EXE) tests/scan/scan_cells.py $(2) -o $(1)/hsr_scan_cells.svh
+	@echo "scan patterns, logs in $(1)"
+	@rm -f $(1)/expected.txt
+	@start=$$SECONDS; \
+	$(SIM) sim $(SIM_FLAGS) --top hsr_scan_pattern_tb $(3) +define+SCAN_REFERENCE +incdir+$(1) \
+		tests/scan/hsr_scan_pattern_tb.sv $(4) $(CELL_MODELS) +patterns=$(PATTERN_COUNT) +seed=$(PATTERN_SEED) \
+		+expected=$(1)/expected.txt > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }; \
+	grep '^SCAN REFERENCE' $(1)/reference.log; \
+	echo "reference run: $$((SECONDS - start)) s"
+	@start=$$SECONDS; status=0; \
+	$(SIM) sim $(SIM_FLAGS) --top hsr_scan_pattern_tb $(3) +incdir+$(1) \
+		tests/scan/hsr_scan_pattern_tb.sv $(4) $(CELL_MODELS) +patterns=$(PATTERN_COUNT) +seed=$(PATTERN_SEED) \
+		+expected=$(1)/expected.txt $(PATTERN_ARGS) > $(1)/patterns.log 2>&1 || status=$$?; \
+	grep '^mismatch' $(1)/patterns.log | head -24 || true; \
+	grep 'SCAN PATTERNS' $(1)/patterns.log || tail -20 $(1)/patterns.log; \
+	echo "scan patterns: $$((SECONDS - start)) s"; \
+	[ $$status -eq 0 ] && grep -q '^SCAN PATTERNS PASS' $(1)/patterns.log
+endef
+
+scan-patterns-tile: $(PATTERN_TILE_NETLIST) $(SCAN_TILE_CHAINS) $(CELL_MODELS)
+	$(call scan_patterns,$(PATTERN_TILE_OUT),$(SCAN_TILE_CHAINS),,$(PATTERN_TILE_NETLIST))
+
+scan-patterns-top: $(PATTERN_TOP_NETLIST) $(PATTERN_TILE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS) $(CELL_MODELS)
+	$(call scan_patterns,$(PATTERN_TOP_OUT),$(SCAN_TOP_CHAINS) --tile $(SCAN_TILE_CHAINS),+define+SCAN_TOP,$(PATTERN_TOP_NETLIST) $(PATTERN_TILE_NETLIST))
+
+# Every case must fail, each for its own reason
+test-scan-patterns:
+	@failed=0; \
+	for case in tests/cases/scan_patterns/*.sh; do \
+	  CASES_OUT=$(PATTERN_CASES_OUT) PYTHON_EXE=$(PYTHON_EXE) PATTERN_TOP_NETLIST=$(PATTERN_TOP_NETLIST) \
+	  PATTERN_TILE_NETLIST=$(PATTERN_TILE_NETLIST) MAKE="$(MAKE)" bash $$case || failed=1; \
+	done; \
+	exit $$failed
+
 # $(call reset_x,NAME,FILES)
 define reset_x
 	@mkdir -p $(BUILD)/reset
