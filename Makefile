@@ -287,7 +287,7 @@ chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb
 # make -j6 to overlap the levels.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
-SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top reset-x-check
+SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top scan-patterns-tile scan-patterns-top reset-x-check
 SIGNOFF_RUNS := hsr_tile hsr_tile-shift hsr_tile-shifttraffic hsr_tile-hotcolumn \
 	hsr_top hsr_top-shift hsr_top-shifttraffic hsr_top-hotcolumn
 POWER_AND_IR := power,ir

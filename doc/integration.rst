@@ -478,6 +478,64 @@ cycle. A capture of more pulses keeps the period of 888.9 ps, and the rules
 apply to its first and last edge. Later edges are always legal, as long as
 ``clk`` stays low while any shift clock runs.
 
+The scan pattern test (``make scan-patterns-top``) runs this protocol on the
+final netlists of the top and its eight tiles. It loads 16 random patterns,
+captures each with random values on the functional inputs and ``rst_n``
+high, and unloads it while the next pattern loads. Half of the patterns
+capture at the earliest edge, and the other half at 6.5 ns, the latest edge
+for which ``scan_en`` can rise after ``clk`` has fallen and still 1 ns
+before the unload. One pattern is driven as follows:
+
+.. list-table:: One test pattern, at the pins (last load edge of ``scan_clk0`` at 0)
+   :header-rows: 1
+
+   * - Event
+     - Early capture (ns)
+     - Late capture (ns)
+   * - ``scan_clk0`` to ``scan_clk3`` rise for the last shift of the load
+     - 0, 1, 2, 3
+     - 0, 1, 2, 3
+   * - ``scan_clk0`` to ``scan_clk3`` fall
+     - 2, 3, 4, 5
+     - 2, 3, 4, 5
+   * - ``scan_en`` falls
+     - 3.2
+     - 3.2
+   * - The functional inputs change
+     - 3.3
+     - 3.3
+   * - ``clk`` rises, the capture edge
+     - 5.2
+     - 6.5
+   * - ``clk`` falls
+     - 5.644
+     - 6.944
+   * - ``scan_en`` rises
+     - 5.7
+     - 7
+   * - ``scan_clk0`` to ``scan_clk3`` rise for the first shift of the unload
+     - 8, 9, 10, 11
+     - 8, 9, 10, 11
+   * - The first bit of the unload is read at ``scan_out``
+     - 11.5
+     - 11.5
+
+The expected response comes from a second simulation of the same netlists,
+whose scan cells are set to the loaded values directly and which then takes
+one ``clk`` edge with ``scan_en`` low. Every unloaded bit is compared with
+it, and so is every functional output 0.2 ns after the capture edge. The
+lockup latches are no scan cells and are not compared, but a missing one
+moves its chain by one place and the unload fails. The reset synchronizer is
+on no chain, and ``scan_clk0`` releases it during the load. Whether a
+column's tiles are in reset at the capture is decided by the loaded value of
+the column's tile reset register. With the capture edge at 3.8 ns
+instead, while ``scan_clk2`` and ``scan_clk3`` are still high, columns 2
+and 3 miss the capture and the test fails (``make test-scan-patterns``).
+
+The simulation has no cell delays. It shows that the protocol, the chains
+and the capture logic work together, and the timing of the window rests on
+sign-off's timing of the shift and capture modes.
+
 Power
 -----
 

@@ -310,9 +310,40 @@ Every scan flop is an SDFH, whose only output (QN) inverts, and the latch
 does not invert. A chain with an odd length therefore returns a flushed
 pattern inverted at ``scan_out``, as the table gives.
 
+Capture
+-------
+
 A capture is one pulse of the tile clock at the functional period with
 ``scan_en`` low. At the top the tile clock is ``clk`` OR'd with the column's
 shift clock, and the top's chain description gives the capture window.
+
+The scan pattern test (``make scan-patterns-tile``) drives the tile as the
+tiles of column 3 are driven at the top, where the window is tightest. It
+loads 16 random patterns, captures each with random values on the
+functional inputs and ``rst`` low, and unloads it while the next one loads.
+With the last load edge at 0 ns, one pattern runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - 0 ns
+     - ``clk`` rises for the last shift of the load
+   * - 0.2 ns
+     - ``scan_en`` falls
+   * - 2 ns
+     - ``clk`` falls
+   * - 2.2 or 3.5 ns
+     - ``clk`` rises for the capture and stays high for 444.45 ps
+   * - 2.7 or 4 ns
+     - ``scan_en`` rises
+   * - 8 ns
+     - ``clk`` rises for the first shift of the unload
+
+The simulation has no cell delays. It shows the protocol, the chains and the
+capture logic at work, and the timing of the window rests on sign-off's
+timing of the shift and capture modes.
 }
 
 set shift_top {
@@ -410,6 +441,60 @@ load edge of ``scan_clk0`` at 0 ns:
 
 A later capture edge is always legal, as long as ``clk`` stays low while
 any shift clock runs.
+
+The scan pattern test (``make scan-patterns-top``) loads 16 random patterns
+into the final netlists of the top and its tiles, captures each with random
+values on the functional inputs and ``rst_n`` high, and unloads it while the
+next one loads. Half of the patterns capture at 5.2 ns. The other half
+capture at 6.5 ns, late enough that ``scan_en`` rises only after ``clk``
+has fallen and still 1 ns before the unload. One pattern runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Early capture
+     - Late capture
+   * - ``scan_clk0`` to ``scan_clk3`` rise for the last shift of the load
+     - 0, 1, 2 and 3 ns
+     - 0, 1, 2 and 3 ns
+   * - ``scan_clk0`` to ``scan_clk3`` fall
+     - 2, 3, 4 and 5 ns
+     - 2, 3, 4 and 5 ns
+   * - ``scan_en`` falls
+     - 3.2 ns
+     - 3.2 ns
+   * - The functional inputs change
+     - 3.3 ns
+     - 3.3 ns
+   * - ``clk`` rises, the capture edge
+     - 5.2 ns
+     - 6.5 ns
+   * - ``clk`` falls
+     - 5.644 ns
+     - 6.944 ns
+   * - ``scan_en`` rises
+     - 5.7 ns
+     - 7 ns
+   * - ``scan_clk0`` to ``scan_clk3`` rise for the first shift of the unload
+     - 8, 9, 10 and 11 ns
+     - 8, 9, 10 and 11 ns
+   * - The first bit of the unload is read at ``scan_out``
+     - 11.5 ns
+     - 11.5 ns
+
+Every unloaded bit, and every functional output 0.2 ns after the capture
+edge, is compared with a second simulation of the same netlists. Its scan
+cells are set to the loaded values directly, and it takes one ``clk`` edge
+with ``scan_en`` low. The lockup latches are no scan cells and are not
+compared, but a missing one moves its chain by one place, which fails the
+unload. The reset synchronizer is on no chain, and ``scan_clk0`` releases it
+during the load. Whether a column's tiles are in reset at the capture is
+decided by the loaded value of the column's tile reset register.
+
+The simulation has no cell delays. It shows the protocol, the chains and the
+capture logic at work, and the timing of the window rests on sign-off's
+timing of the shift and capture modes.
 }
 
 proc heading {title} {
