@@ -195,13 +195,13 @@ define scan_patterns
 	@rm -f $(1)/expected.txt
 	@start=$$SECONDS; \
 	$(SIM) sim $(SIM_FLAGS) --top hsr_scan_pattern_tb $(3) +define+SCAN_REFERENCE +incdir+$(1) \
-		tests/scan/hsr_scan_pattern_tb.sv $(4) $(CELL_MODELS) +patterns=$(PATTERN_COUNT) +seed=$(PATTERN_SEED) \
+		tests/scan/hsr_scan_pattern_tb.sv $(4) $(CELL_MODELS) +patterns=$(PATTERN_COUNT) +seed=$(PATTERN_SEED) +core_period_ps=$(CORE_PERIOD_PS) \
 		+expected=$(1)/expected.txt > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }; \
 	grep '^SCAN REFERENCE' $(1)/reference.log; \
 	echo "reference run: $$((SECONDS - start)) s"
 	@start=$$SECONDS; status=0; \
 	$(SIM) sim $(SIM_FLAGS) --top hsr_scan_pattern_tb $(3) +incdir+$(1) \
-		tests/scan/hsr_scan_pattern_tb.sv $(4) $(CELL_MODELS) +patterns=$(PATTERN_COUNT) +seed=$(PATTERN_SEED) \
+		tests/scan/hsr_scan_pattern_tb.sv $(4) $(CELL_MODELS) +patterns=$(PATTERN_COUNT) +seed=$(PATTERN_SEED) +core_period_ps=$(CORE_PERIOD_PS) \
 		+expected=$(1)/expected.txt $(PATTERN_ARGS) > $(1)/patterns.log 2>&1 || status=$$?; \
 	grep '^mismatch' $(1)/patterns.log | head -24 || true; \
 	grep 'SCAN PATTERNS' $(1)/patterns.log || tail -20 $(1)/patterns.log; \
