@@ -19,7 +19,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Core clock period in ps, read by the constraints of every stage, check and
 # hand-off view, and by sign-off
-CORE_PERIOD_PS ?= 888.9
+CORE_PERIOD_PS ?= 833.3
 export CORE_PERIOD_PS
 
 # Floorplan
@@ -302,6 +302,9 @@ chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb
 # make -j6 to overlap the levels.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the whole runs, after
+# a change that moves the main figures
+SIGNOFF_RECORD ?=
 SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top scan-patterns-tile scan-patterns-top reset-x-check
 SIGNOFF_RUNS := hsr_tile hsr_tile-shift hsr_tile-shifttraffic hsr_tile-hotcolumn \
 	hsr_top hsr_top-shift hsr_top-shifttraffic hsr_top-hotcolumn
@@ -325,7 +328,7 @@ HANDOFF_CHAIN_DESCRIPTIONS := $(BUILD)/handoff/hsr_tile/scan/scan_chains_tile.rs
 	$(BUILD)/handoff/hsr_top/scan/scan_chains_top.rst
 
 $(SIGNOFF_OUT)/hsr_tile.verdict: $(TILE_GDS) $(TILE_VIEWS) $(word 1,$(HANDOFF_CHAIN_DESCRIPTIONS)) FORCE
-	$(call signoff_run,hsr_tile)
+	$(call signoff_run,hsr_tile,$(SIGNOFF_RECORD))
 $(SIGNOFF_OUT)/hsr_tile-shift.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
 	$(call signoff_run,hsr_tile-shift,--only $(POWER_AND_IR))
 $(SIGNOFF_OUT)/hsr_tile-shifttraffic.verdict: $(TILE_GDS) $(TILE_VIEWS) FORCE
@@ -338,7 +341,7 @@ $(SIGNOFF_FIGURES) &: $(TOP)/pnr/3_pdn.odb $(SIGNOFF_OUT)/hsr_tile-shift.verdict
 	$(PYTHON_EXE) scripts/signoff_figures.py --build $(BUILD) --signoff-out $(SIGNOFF_OUT) --commit
 
 $(SIGNOFF_OUT)/hsr_top.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(HANDOFF_CHAIN_DESCRIPTIONS) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
-	$(call signoff_run,hsr_top)
+	$(call signoff_run,hsr_top,$(SIGNOFF_RECORD))
 $(SIGNOFF_OUT)/hsr_top-shift.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top-shift,--only $(POWER_AND_IR))
 $(SIGNOFF_OUT)/hsr_top-shifttraffic.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE

@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8889,
-      "target_ns": 0.8889
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
     },
     {
       "port": "scan_clk0",

@@ -299,3 +299,61 @@ power runs of the first full pass.
      - sign-off ``power`` and ``ir`` of the shift configurations at both
        levels, ``make shift-toggles`` and ``make check-ir-sum``; run record
        Clean rebuild and sign-off
+
+Review of the 1.2 GHz grade
+---------------------------
+
+Before the faster grade was built, its plan was reviewed with the
+requirements, the documents and the run records of release 1.0. The
+reviewer recomputed the budgets at a core period of 833.3 ps. The tile's
+port budgets at the spine's 40% share, ``scan_en`` in shift, IR drop at
+the higher power, the SLVT share, insertion and skew, the skew at port
+registers, the 11-cycle latency and the capture window were found to hold.
+The slack of the spine crossings and hold at FF after low-Vt swaps could not
+be settled from the records, and are covered by the grade's own sign-off and
+flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The rasterizer input to the intake queue keeps 833.3 - 356 - 27 =
+       450.3 ps inside the block, against the 480.6 ps that its path takes
+       in release 1.0: -30.3 ps in sign-off, -41.5 ps in flat timing and
+       about -44 ps by the flow's own timer. The 356 ps budget is fixed,
+       and moving the screen mapping off the pin path would cost a spine
+       crossing in one cycle or a quad cycle.
+     - high
+     - Named as a binding case with a margin for the flow's timer, which
+       reads 7 to 14 ps tighter than sign-off. Every stage times the grade's
+       period, and the ECO stage may swap the cone's cells and scan flops to
+       SLVT. No architecture change was needed.
+     - Start figures and grade runs in the run record Speed grade 1.2 GHz;
+       sign-off ``slack`` of ``hsr_top`` and ``make check-flat-timing`` at
+       833.3 ps.
+   * - G2
+     - The tile's sample loop (quad select to a sample's maximum depth),
+       which must stay one cycle, falls from +55.5 ps to about -0.1 ps in
+       sign-off and -7 ps by the flow's timer.
+     - medium
+     - An ECO target with margin, with Vt swaps of the loop's flops and
+       cells allowed.
+     - Start figures and grade runs in the run record Speed grade 1.2 GHz;
+       sign-off ``slack`` of ``hsr_tile`` at 833.3 ps.
+   * - G3
+     - The record check holds the main figures within 2% of
+       ``runs/signoff.csv``, which records a period of 0.8889 ns and the
+       release 1.0 power. At 833.3 ps the period moves 6.25% and the power
+       about 6.7%, so a clean ``make signoff`` fails its record check
+       unless the record is renewed first.
+     - medium
+     - Whole runs with ``--record`` on the closed build come before the
+       clean ``make signoff``.
+     - The commit that renews ``runs/signoff.csv``, then the clean
+       rebuild.

@@ -335,7 +335,7 @@ With the last load edge at 0 ns, one pattern runs as follows:
    * - 2 ns
      - ``clk`` falls
    * - 2.2 or 3.5 ns
-     - ``clk`` rises for the capture and stays high for 444.45 ps
+     - ``clk`` rises for the capture and stays high for @HIGH@ ps
    * - 2.7 or 4 ns
      - ``scan_en`` rises
    * - 8 ns
@@ -432,7 +432,7 @@ load edge of ``scan_clk0`` at 0 ns:
      - ``scan_clk3`` falls
    * - 5.2 ns
      - ``clk`` rises at the earliest. This is the capture edge
-   * - 5.644 ns
+   * - @EARLY_FALL@ ns
      - ``clk`` falls, and ``scan_en`` may rise again
    * - 7 ns
      - ``scan_en`` is high at the pin at the latest
@@ -471,8 +471,8 @@ has fallen and still 1 ns before the unload. One pattern runs as follows:
      - 5.2 ns
      - 6.5 ns
    * - ``clk`` falls
-     - 5.644 ns
-     - 6.944 ns
+     - @EARLY_FALL@ ns
+     - @LATE_FALL@ ns
    * - ``scan_en`` rises
      - 5.7 ns
      - 7 ns
@@ -496,6 +496,14 @@ The simulation has no cell delays. It shows the protocol, the chains and the
 capture logic at work, and the timing of the window rests on sign-off's
 timing of the shift and capture modes.
 }
+
+# Capture pulse
+# The pulse is high for half the core period, which the build gives.
+set high [expr {$::env(CORE_PERIOD_PS) / 2.0}]
+set times [list @HIGH@ [format %.2f $high] \
+    @EARLY_FALL@ [format %.3f [expr {5.2 + $high / 1000}]] @LATE_FALL@ [format %.3f [expr {6.5 + $high / 1000}]]]
+set shift_tile [string map $times $shift_tile]
+set shift_top [string map $times $shift_top]
 
 proc heading {title} {
     return "$title\n[string repeat = [string length $title]]\n\n"

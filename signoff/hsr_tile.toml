@@ -4,6 +4,8 @@ design = "designs/hsr_tile.json"
 
 [vars]
 build = "build"
+# Core clock period in ps; make signoff passes the build's CORE_PERIOD_PS
+core_period_ps = "833.3"
 
 [files]
 synth = "$build/hsr_tile/synth/hsr_tile.v"
@@ -15,16 +17,19 @@ gds = "$build/hsr_tile/gds/hsr_tile.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/hsr_tile.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/hsr_tile.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 corners = ["SS", "FF"]
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/hsr_tile.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 corners = ["SS", "FF"]
 
 # Port budgets of the tile

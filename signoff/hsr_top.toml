@@ -7,6 +7,8 @@ related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [vars]
 build = "build"
+# Core clock period in ps; make signoff passes the build's CORE_PERIOD_PS
+core_period_ps = "833.3"
 
 [files]
 synth = "$build/hsr_top/synth/hsr_top.v"
@@ -18,16 +20,19 @@ gds = "$build/hsr_top/gds/hsr_top.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/hsr_top.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/hsr_top.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 corners = ["SS", "FF"]
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/hsr_top.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 corners = ["SS", "FF"]
 
 # Scan

@@ -13,7 +13,6 @@ module hsr_scan_pattern_tb;
   localparam realtime INPUTS_CHANGE = 3.3;
   localparam realtime EARLY_CAPTURE = 5.2;
   localparam realtime LATE_CAPTURE = 6.5;
-  localparam realtime CAPTURE_HIGH = 0.44445;
   localparam realtime OUTPUT_STROBE = 0.2;
   localparam realtime SCAN_EN_RISE = 0.5;
   localparam int MIN_PATTERNS = 16;
@@ -186,7 +185,15 @@ module hsr_scan_pattern_tb;
     #(moment - $realtime);
   endtask
 
+  // The capture pulse is high for half the core period
+  realtime capture_high;
+
   task automatic read_plusargs();
+    real core_period_ps;
+    if (!$value$plusargs("core_period_ps=%f", core_period_ps)) begin
+      $fatal(1, "SCAN PATTERNS FAIL: no +core_period_ps given");
+    end
+    capture_high = core_period_ps / 2000.0;
     void'($value$plusargs("patterns=%d", patterns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("expected=%s", expected_path));
@@ -221,7 +228,7 @@ module hsr_scan_pattern_tb;
     // Two edges release the reset synchronizer, as the shift clock does in
     // the run under test.
     repeat (2) begin
-      #1 pulse(CAPTURE_HIGH);
+      #1 pulse(capture_high);
     end
 
     for (int pattern = 0; pattern < patterns; pattern++) begin
@@ -234,7 +241,7 @@ module hsr_scan_pattern_tb;
       // Load with scan_en high, which opens every clock gate
       #1 scan_en = 1'b1;
       force_cells();
-      #1 pulse(CAPTURE_HIGH);
+      #1 pulse(capture_high);
       #1 release_cells();
       scan_en = 1'b0;
       set_inputs(pattern);
@@ -258,7 +265,7 @@ module hsr_scan_pattern_tb;
         end
         $fwrite(expected_file, "\n");
       end
-      #(CAPTURE_HIGH - OUTPUT_STROBE) clk = 1'b0;
+      #(capture_high - OUTPUT_STROBE) clk = 1'b0;
     end
 
     $fclose(expected_file);
@@ -420,7 +427,7 @@ module hsr_scan_pattern_tb;
                            expected));
       end
     end
-    wait_until(edge_time + CAPTURE_HIGH);
+    wait_until(edge_time + capture_high);
     clk = 1'b0;
     wait_until(edge_time + SCAN_EN_RISE);
     scan_en = 1'b1;
