@@ -10,10 +10,12 @@ set_layer_values
 set block [ord::get_db_block]
 
 # Outline
-# The core holds the synthesized cells, grown by the scan swap and by one
-# lockup latch a chain, at the starting utilization. Its height is rounded
-# up to whole rows and its width up to the placement step, so it stays
-# square within one step.
+# The core was sized at RTL freeze to hold the synthesized cells, grown by
+# the scan swap and by one lockup latch a chain, at the starting
+# utilization, rounded up to whole rows and placement steps. It stays at
+# that size (TILE_CORE_SIZE), because the top's die and channels are built
+# around it. The utilization that the present netlist gives in it is logged,
+# and the floorplan check holds it to the target.
 set cell_area 0.0
 set scan_growth 0.0
 foreach inst [$block getInsts] {
@@ -27,12 +29,12 @@ foreach inst [$block getInsts] {
 set chains [llength [get_ports scan_out*]]
 set latch [[ord::get_db] findMaster $::env(LOCKUP_LATCH_CELL)]
 set scan_growth [expr {$scan_growth + $chains * [master_area $latch]}]
-set utilization $::env(CORE_UTILIZATION)
-set core_area [expr {($cell_area + $scan_growth) / $utilization}]
 set step [placement_step]
 set row [row_height]
-set core_height [snap_up [expr {sqrt($core_area)}] $row]
-set core_width [snap_up [expr {$core_area / $core_height}] $step]
+lassign $::env(TILE_CORE_SIZE) core_width core_height
+if {abs($core_width / $step - round($core_width / $step)) > 1e-6 || abs($core_height / $row - round($core_height / $row)) > 1e-6} {
+    error "TILE_CORE_SIZE $core_width x $core_height is not a whole number of placement steps and rows"
+}
 puts [format "Outline: cells %.1f um2, scan growth %.1f um2, core %.3f x %.3f um at %.1f%%" \
     $cell_area $scan_growth $core_width $core_height \
     [expr {100.0 * ($cell_area + $scan_growth) / ($core_width * $core_height)}]]
