@@ -80,7 +80,7 @@ are in um from the south-west corner of the die.
    * - Reset
      - ``rst_n`` in, active low
      - south edge, M7, x 181.0
-     - at most 888.9 from the pin to the synchronizer, no hold check
+     - at most one core period (833.3) from the pin to the synchronizer, no hold check
      - as in ``func``
    * - Clocks
      - ``clk``, ``scan_clk0`` to ``scan_clk3`` in
@@ -148,11 +148,11 @@ clocks the column's two tiles and the top's registers in that column.
      - ``scan_clk0`` to ``scan_clk3``
      - ``scan_en``
    * - ``func``
-     - 1.125 GHz (888.9 ps)
+     - 1.2 GHz (833.3 ps)
      - low
      - low
    * - ``capture``
-     - 1.125 GHz, one or more pulses
+     - 1.2 GHz, one or more pulses
      - low
      - low
    * - ``shift``
@@ -463,7 +463,7 @@ section Capture) gives the same window.
      - ``scan_clk3`` falls, the last shift clock to do so
    * - 5.2
      - ``clk`` rises at the earliest. This is the capture edge
-   * - 5.644
+   * - 5.617
      - ``clk`` falls, and ``scan_en`` may rise from here
    * - 7
      - ``scan_en`` high at the pin at the latest, 1 ns before the unload
@@ -472,9 +472,9 @@ section Capture) gives the same window.
 
 The capture mode holds ``scan_en`` at 0, so timing does not check it against
 the capture edge. Raising it only after ``clk`` has fallen keeps it clear of
-the latest register clock (375.7 ps at SS), and raising it at least 1 ns
+the latest register clock (387.3 ps at SS), and raising it at least 1 ns
 before the first unload edge gives it the same time to settle as in a shift
-cycle. A capture of more pulses keeps the period of 888.9 ps, and the rules
+cycle. A capture of more pulses keeps the period of 833.3 ps, and the rules
 apply to its first and last edge. Later edges are always legal, as long as
 ``clk`` stays low while any shift clock runs.
 
@@ -508,8 +508,8 @@ before the unload. One pattern is driven as follows:
      - 5.2
      - 6.5
    * - ``clk`` falls
-     - 5.644
-     - 6.944
+     - 5.617
+     - 6.917
    * - ``scan_en`` rises
      - 5.7
      - 7

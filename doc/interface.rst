@@ -24,7 +24,7 @@ Top ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.125 GHz
+     - Core clock, 1.2 GHz (1.125 GHz in release 1.0)
    * - ``rst_n``
      - in
      - 1

@@ -21,13 +21,23 @@ some work, while a missing bit loses a pixel, and the design is built around
 that asymmetry. When in doubt, it widens the interval and lets the quad
 survive.
 
-The block runs at 1.125 GHz (888.9 ps) in ASAP7 and holds no SRAM. It is built
+The block runs at 1.2 GHz (833.3 ps) in ASAP7 and holds no SRAM. It is built
 from eight identical hardened tiles (``hsr_tile``, instances ``u_tile0`` to
 ``u_tile7``) under a top (``hsr_top``). A tile owns ``QUAD_COLS`` x
 ``QUAD_ROWS`` quads of the bin (4 x 4, or 64 samples, by default), and the bin
 is 4 x 2 tiles. What can be seen at the ports, including the packets and the
 sample tables, is given in the interface specification. This document explains
 why those rules are what they are and how the block is built.
+
+Release 1.0 was signed off at 1.125 GHz (888.9 ps). The 1.2 GHz grade
+shortens the core clock alone. The port budgets keep their picoseconds
+(356 ps on the rasterizer slots, 445 ps on the return slots, 400 ps on the
+survivor slots), because the neighbours do not get faster with this block,
+and the shift clocks stay at 4 ns. Inside the die, the tile's ports give the
+spine 40% of the core period for its register and wires, 333.3 ps at
+833.3 ps, and the tile keeps 500 ps less the 27 ps of uncertainty for its
+input buffers and reset tree. The period is one setting of the build
+(``CORE_PERIOD_PS``), so both grades come from the same sources.
 
 A sample through one primitive
 ------------------------------
@@ -384,7 +394,7 @@ The top has an intake at the west end, the quad and return crossbars with
 their registers in the spine between the two rows of tiles, and the return
 intake and merge at the east end. Each ready at a port comes from a register,
 gated only by the internal reset, and does not depend on the data of its
-cycle, because the port budgets (356 ps and 445 ps of the 888.9 ps period, in
+cycle, because the port budgets (356 ps and 445 ps of the 833.3 ps period, in
 both directions) leave no time for a path from an input through logic to an
 output (finding R9). A quad's mapping lies between the port and the queue
 register and reaches no ready. The credit and conflict checks sit after the
@@ -801,7 +811,7 @@ Clocks and modes
      - Column clock
      - ``scan_en``
    * - ``func``
-     - ``clk`` at 888.9 ps with 27 ps setup and 8 ps hold uncertainty,
+     - ``clk`` at 833.3 ps with 27 ps setup and 8 ps hold uncertainty,
        ``scan_clk0`` to ``scan_clk3`` low
      - ``clk``
      - 0 by case analysis
