@@ -276,9 +276,11 @@ power runs of the first full pass.
        edge of the last load cycle, so that the column clocks stay low for
        their minimum pulse width after ``scan_clk3`` falls at 5 ns.
      - ``doc/scan_chains_top.rst`` (section Capture, written by
-       ``make chains``) and the integration notes. The scan flush
-       (``make scan-flush-top``) loads and unloads without a capture cycle,
-       so no simulation covers the window.
+       ``make chains``) and the integration notes. ``make scan-patterns-top``
+       captures half of its patterns at 5.2 ns, and its failing case
+       ``tests/cases/scan_patterns/early_capture.sh`` shows columns 2 and 3
+       missing a capture at 3.8 ns. The simulation has no cell delays, so the
+       window's timing rests on sign-off's shift and capture modes.
    * - Q2
      - The shift power run opened its window 12 edges after reset and
        shifted 120 cycles, so in a 637-cell tile chain only the first 120
@@ -289,13 +291,14 @@ power runs of the first full pass.
        the tile the RTL top ties the tile's scan inputs low, at the top the
        tiles are simulated as RTL whose scan outputs are tied low, and the
        testbench may not reach inside the design. A fill of 2,848 cycles at
-       the top reached only column 0 and left 10.4% of the top's flops
-       toggling. Both levels therefore send 300 quad pairs first, and the
-       window shifts the data they left (52.5% of the tile's flops toggle
-       in a mean cycle, near the 50% of random data). The reset state that
-       the old window shifted toggled more (84.6% in the tile, 52.8% at the
-       top), because every scan flop inverts, so the runs of b9f915c remain
-       an upper bound and passed.
-     - sign-off ``power`` and ``ir`` of the shift configurations at both
-       levels, ``make shift-toggles`` and ``make check-ir-sum``; run record
-       Clean rebuild and sign-off
+       the top reached only the top's registers of column 0. Every scan flop
+       inverts on its scan path, so the reset state, one value along each
+       chain, toggles more flops per shift cycle (84.6% in the tile, 52.8% at
+       the top) than the data that 300 quad pairs leave behind (52.5% and
+       37.6%) or than random data (about half). The shift runs therefore
+       shift the reset state and give the bound on shift power, and the
+       window after traffic is kept as a second, named figure.
+     - sign-off ``power`` and ``ir`` of ``hsr_tile-shift`` and
+       ``hsr_top-shift`` (the bound) and of ``hsr_tile-shifttraffic`` and
+       ``hsr_top-shifttraffic``, ``make shift-toggles`` and
+       ``make check-ir-sum``; run record Release 1.0.1

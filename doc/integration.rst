@@ -623,7 +623,12 @@ power is not included.
      - 64.1
      - 4.0
      - 4.13, 5.9
-   * - Shift, 250 MHz, every clock gate open, after traffic
+   * - Shift, 250 MHz, every clock gate open, reset state (the bound)
+     - 72.51
+     - 103.6
+     - 6.5
+     - 8.34, 11.9
+   * - Shift as above, after 300 quad pairs of traffic
      - 57.64
      - 82.3
      - 5.1
@@ -635,15 +640,17 @@ power is not included.
      - 7.2
      - 8.64, 12.3
 
-From the build of commit 863f80f.
+From the build of commit 863f80f, and for the shift bound from the same
+layouts rebuilt at commit 305811a (run make-signoff-305811a).
 
 The block's figures include the tiles. The hot-column run gives all eight
 tiles the power of a busy one although only two are, so its current is a
-bound. At 1.25 times the worst power the block draws 143.3 mA per rail. The
-shift figures come from the shift runs after 300 quad pairs of traffic
-(run shift-traffic-11d8cb8 for the top). Shifting the reset state instead
-drew 72.53 mW (8.34 mW a tile), because every scan flop inverts, and stays
-below the hot column too.
+bound. At 1.25 times the worst power the block draws 143.3 mA per rail.
+Every scan flop inverts on its scan path, so shifting the reset state, one
+value along each chain, toggles more flops than any data a test leaves
+behind (84.6% of a tile's flops and 52.9% of the top's in a mean cycle,
+against 52.5% and 37.6% after traffic). That window is the shift figure of
+record, a bound, and the one after traffic is typical.
 
 The limit on static drop is 3% of the rail at 1.25 times the worst power,
 from the bump to any cell. A cell in a tile sees the drop of the top's grid
@@ -656,30 +663,36 @@ at the workload's power, 0.5% in the tile and 1.9% at the top.
    * - Level
      - Share
      - Workload
-     - Shift
+     - Shift, reset state (bound)
+     - Shift after traffic
      - Hot column
    * - Tile
      - 0.5%
      - 0.185%, 0.201%
+     - 0.093%, 0.092%
      - 0.081%, 0.084%
      - 0.261%, 0.287%
    * - Top, tiles included as loads
      - 1.9%
      - 1.081%, 1.205%
+     - 0.610%, 0.913%
      - 0.497%, 0.721%
      - 1.105%, 1.255%
    * - Sum of the worse rail of each level
      - 2.4%
      - 1.406%
+     - 1.006%
      - 0.805%
      - 1.542%
    * - Sum at 1.25 times
      - 3%
      - 1.758%
+     - 1.257%
      - 1.007%
      - 1.928%
 
-From the build of commit 863f80f.
+From the build of commit 863f80f, and for the shift bound from the same
+layouts rebuilt at commit 305811a (run make-signoff-305811a).
 
 Sign-off feeds the block at its bumps as ideal sources, so the drop in the
 package and in the chip's own grid up to the bumps is not in these figures.

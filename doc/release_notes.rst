@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the design of release 1.0 with a new test and a new shift
+power figure of record. The RTL, constraints and layout scripts are those of
+release 1.0, and the layouts of both levels, rebuilt from an empty build
+folder, have the same power and IR figures as the 1.0 build.
+
+What was added:
+
+- A scan pattern test at gate level (``make scan-patterns-tile`` and
+  ``make scan-patterns-top``, run by ``make signoff``). It loads 16 random
+  patterns into the final netlists with the staggered shift clocks, captures
+  each with one ``clk`` pulse at the earliest legal edge (5.2 ns after the
+  last load edge of ``scan_clk0``) or just before the next load (6.5 ns),
+  with random values on the functional inputs, and unloads it while the
+  next pattern loads. Every unloaded bit (81,568 at the tile and 727,232 at
+  the top) and every functional output at the capture equals a second
+  simulation of the same netlists whose scan cells are set to the loaded
+  values directly. A capture while ``scan_clk3`` is still high, a bypassed
+  lockup latch and a flipped expected bit each fail it
+  (``make test-scan-patterns``). The chain descriptions and the integration
+  notes show one pattern as the test drives it.
+- The shift power runs of both levels shift the reset state again, which
+  toggles the most flops per cycle that the testbench can make (84.6% of a
+  tile's flops, 52.9% of the top's), so their figures are the bound: 8.34 mW
+  and 0.093% in a tile, 72.51 mW and 0.913% at the top, 1.257% summed at
+  1.25 times. The window after 300 quad pairs of traffic stays as the named
+  runs ``hsr_tile-shifttraffic`` and ``hsr_top-shifttraffic`` (6.58 mW and
+  0.084%, 57.64 mW and 0.721%; 52.5% and 37.6% of the flops toggle).
+- Release 1.0's notes said that the top's shift run filled every chain with
+  random data. It did not: that fill reached only the top's registers of
+  column 0, and the top's run of record then shifted the data left by
+  traffic. This is corrected below.
+
+What was run: ``make -j8 signoff`` at commit 305811a on layouts built from
+an empty folder at commit 19a9a96, whose layout sources are those of
+release 1.0 (run make-signoff-305811a). It gave SIGNOFF PASS on ``hsr_tile`` (29 checks) and ``hsr_top`` (31 checks), every shift, shift-after-traffic and hot-column run of both levels passed its power and IR checks, and every own script passed, the scan patterns of both levels and the IR sum among them (``make signoff: every level and script passed``, 1 h 43 min). The record is
+``runs/release_1_0_1.rst``.
+
+What was not run: ``signoff run --release`` and ``make handoff`` were not
+run again, since neither the design nor the hand-off views changed. The
+pattern test has no cell delays, so the capture window's timing still rests
+on sign-off's shift and capture modes.
+
+Open: the items of release 1.0 below stand, except that a capture after a
+load is now simulated.
+
 Release 1.0
 -----------
 
@@ -92,8 +140,10 @@ Open items
   data: the top's RTL ties the tiles' scan inputs low and the testbench may
   not reach inside the design. It shifts the data that 300 quad pairs left
   in the flops (52.5% of the flops toggle in a mean cycle, against 84.6% in
-  the earlier window that shifted the reset state). The top's run fills
-  every chain with random data.
+  the earlier window that shifted the reset state). The top's run does the
+  same; its fill of random data reached only the top's registers of column
+  0. (Corrected in release 1.0.1, whose shift figures of record are the
+  reset-state bound.)
 - Chains are balanced within one flop, not exactly equal (tile 637 or 638,
   top 2,839 to 2,844), because the flop counts are not multiples of the
   chain counts and no logic was added to pad them.

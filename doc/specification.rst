@@ -1131,13 +1131,18 @@ and gives each drop as a share of its 0.7 V supply, so the estimate above at
 0.63 V is the stricter of the two.
 
 Both functional and shift activity are checked. Shift toggles the flops at 250
-MHz with all clock gates open. In the clean rebuild the block drew 57.6 mW
-in shift (6.58 mW a tile), between the spread workload's 44.9 mW and the hot
-column's bound of 80.2 mW, so the hot column sets the grid. Every scan flop
-inverts, so shifting a chain of equal values toggles every flop in every
-cycle. Shifting the reset state right after reset drew 72.5 mW (8.34 mW a
-tile), still below the hot column, and both passed their IR limits. The
-functional activity comes from two runs. The spread workload brings two quads
+MHz with all clock gates open. Every scan flop inverts on its scan path, so a
+chain that holds one value toggles every flop in every cycle, random data
+toggles about half of them, and a real test shifts whatever its capture left.
+The figure of record is therefore the most that the testbench can make
+toggle: the reset state, shifted right after reset, which toggles 84.6% of a
+tile's flops and 52.9% of the top's in a mean cycle. The block then draws
+72.5 mW (8.34 mW a tile). After 300 quad pairs of traffic the window toggles
+52.5% and 37.6% and draws 57.6 mW (6.58 mW a tile). Both lie below the hot
+column's bound of 80.2 mW and above the spread workload's 44.9 mW, so the
+hot column sets the grid.
+
+The functional activity comes from two runs. The spread workload brings two quads
 and two returns per cycle over the eight tiles, so each tile is only a quarter
 busy. The hot-column run sends one quad and one return per cycle to each of
 the two tiles of one column. The block's total power is about the same in
@@ -1173,9 +1178,10 @@ fragment visible at the end of a bin has survived with its lane bit set.
      - ``FIGURE return_latency``, at most 11
    * - ``test=shift``
      - ``scan_en`` high, the four shift clocks at 4 ns with edges 1 ns apart,
-       ``clk`` low, random ``scan_in``, then a reset and a short stream. For
-       power, the top's run first fills its chains with random data, and the
-       tile's run first sends random traffic whose data the window shifts
+       ``clk`` low, random ``scan_in``, then a reset and a short stream. The
+       power window shifts the reset state, the most toggling the bench can
+       make, or with ``+shift_traffic=300`` the data that 300 random quad
+       pairs left
      - no unknown control output while shifting, the shift window of 120
        cycles for power, traffic after the reset as after power-up
    * - ``test=reset``
@@ -1231,6 +1237,13 @@ The project's own checks cover what sign-off does not measure:
        top with its eight tiles under the four staggered clocks, comes out
        whole after exactly the chain's length. This is the simulation that
        catches a missing lockup latch.
+   * - ``make scan-patterns-tile``, ``make scan-patterns-top``
+     - 16 random patterns are loaded into the final netlists with the
+       staggered clocks, captured with one ``clk`` pulse at the earliest legal
+       edge or just before the next load, and unloaded while the next pattern
+       loads. Every unloaded bit and the functional outputs at the capture
+       equal those of a second simulation whose scan cells are set to the
+       loaded values directly. The simulation has no cell delays.
    * - ``make reset-x-check``
      - In a four-state simulation of the RTL and of the synthesized
        netlists, no ready or survivor valid is unknown or high in reset, and

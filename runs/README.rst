@@ -263,6 +263,17 @@ the file named in the last column.
      -
      -
      - ``clean_rebuild.rst``
+   * - make-signoff-305811a
+     - 305811a, layouts built from empty at 19a9a96
+     - both
+     - ``make signoff``, tile PASS, top PASS, every power run and own script passed (scan patterns included)
+     - +46.7 / +25.3
+     - 0
+     - +12.5 / +9.0
+     -
+     - 0
+     - 4,034 / 3,159
+     - ``release_1_0_1.rst``
 
 Cell areas of sign-off runs are sign-off's ``cell_area_um2``.
 
