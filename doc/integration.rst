@@ -167,8 +167,8 @@ netlists. Each register counts with the mean of its early and late arrival.
 The rows "top" hold the top's own registers, and the rows "tiles" the
 registers of the tile copies that the clock reaches, 5,098 in each. Clock
 gates and the lockup latches are left out. Neighbours that launch into the
-block or capture from it should balance their clock to the mean, about 363 ps
-at SS and 207 ps at FF after the ``clk`` pin edge.
+block or capture from it should balance their clock to the mean, about 377 ps
+at SS and 216 ps at FF after the ``clk`` pin edge.
 
 .. list-table:: Clock insertion delay at SS (ps)
    :header-rows: 1
@@ -184,94 +184,94 @@ at SS and 207 ps at FF after the ``clk`` pin edge.
      - ``clk``
      - top
      - 4,670
-     - 347.5
-     - 362.8
-     - 370.6
+     - 352.6
+     - 368.5
+     - 378.6
    * - ``func``
      - ``clk``
      - tiles
      - 40,784
-     - 349.6
-     - 360.7
-     - 375.7
+     - 367.0
+     - 378.1
+     - 386.8
    * - ``capture``
      - ``clk``
      - top
      - 4,670
-     - 347.5
-     - 362.8
-     - 370.6
+     - 352.6
+     - 368.5
+     - 378.6
    * - ``capture``
      - ``clk``
      - tiles
      - 40,784
-     - 349.6
-     - 360.7
-     - 375.7
+     - 367.0
+     - 378.1
+     - 386.8
    * - ``shift``
      - ``scan_clk0``
      - top
      - 989
-     - 298.9
-     - 316.2
-     - 322.0
+     - 293.0
+     - 307.4
+     - 311.6
    * - ``shift``
      - ``scan_clk0``
      - tiles
      - 10,196
-     - 305.2
-     - 314.5
-     - 327.1
-   * - ``shift``
-     - ``scan_clk1``
-     - top
-     - 478
-     - 317.7
-     - 326.3
-     - 329.2
-   * - ``shift``
-     - ``scan_clk1``
-     - tiles
-     - 10,196
-     - 309.3
-     - 319.0
-     - 331.8
-   * - ``shift``
-     - ``scan_clk2``
-     - top
-     - 478
      - 310.9
+     - 319.3
      - 326.4
-     - 328.9
+   * - ``shift``
+     - ``scan_clk1``
+     - top
+     - 478
+     - 310.8
+     - 318.5
+     - 322.5
+   * - ``shift``
+     - ``scan_clk1``
+     - tiles
+     - 10,196
+     - 312.4
+     - 320.9
+     - 328.0
+   * - ``shift``
+     - ``scan_clk2``
+     - top
+     - 478
+     - 309.5
+     - 318.0
+     - 321.6
    * - ``shift``
      - ``scan_clk2``
      - tiles
      - 10,196
-     - 310.0
-     - 319.3
-     - 331.8
+     - 313.9
+     - 322.5
+     - 329.8
    * - ``shift``
      - ``scan_clk3``
      - top
      - 2,725
-     - 300.5
-     - 313.8
-     - 321.0
+     - 295.0
+     - 307.8
+     - 314.4
    * - ``shift``
      - ``scan_clk3``
      - tiles
      - 10,196
-     - 304.9
-     - 314.3
-     - 327.0
+     - 310.6
+     - 319.3
+     - 326.6
 
-Reset at SS: every ready and survivor valid is low 484.2 ps after ``rst_n``
-falls, the last at ``rast0_ready``.
+Reset at SS: every ready and survivor valid is low 706.1 ps after ``rst_n``
+falls, the last at ``rast1_ready``.
 
-Column clock gates at SS: ``clk`` rises there 96.1 to 114.3 ps after its
-pin, and ``scan_clk<c>`` falls there 66.6 to 76.0 ps after its own pin.
+Column clock gates at SS: ``clk`` rises there 120.2 to 138.3 ps after its
+pin, and ``scan_clk<c>`` falls there 66.5 to 75.9 ps after its own pin.
 
-From the build of commit 863f80f.
+From the build of commit 4b16dc4.
 
 .. list-table:: Clock insertion delay at FF (ps)
    :header-rows: 1
@@ -287,94 +287,94 @@ From the build of commit 863f80f.
      - ``clk``
      - top
      - 4,670
-     - 199.9
-     - 207.4
-     - 213.5
+     - 206.6
+     - 211.8
+     - 221.4
    * - ``func``
      - ``clk``
      - tiles
      - 40,784
-     - 193.5
-     - 205.1
-     - 216.0
+     - 210.3
+     - 216.4
+     - 222.2
    * - ``capture``
      - ``clk``
      - top
      - 4,670
-     - 199.9
-     - 207.4
-     - 213.5
+     - 206.6
+     - 211.8
+     - 221.4
    * - ``capture``
      - ``clk``
      - tiles
      - 40,784
-     - 193.5
-     - 205.1
-     - 216.0
+     - 210.3
+     - 216.4
+     - 222.2
    * - ``shift``
      - ``scan_clk0``
      - top
      - 989
-     - 172.1
-     - 180.8
-     - 184.0
+     - 170.3
+     - 174.8
+     - 178.4
    * - ``shift``
      - ``scan_clk0``
      - tiles
      - 10,196
-     - 169.4
-     - 178.6
-     - 186.5
+     - 176.4
+     - 180.8
+     - 185.7
    * - ``shift``
      - ``scan_clk1``
      - top
      - 478
-     - 184.0
-     - 185.6
-     - 187.7
+     - 180.1
+     - 181.8
+     - 188.2
    * - ``shift``
      - ``scan_clk1``
      - tiles
      - 10,196
-     - 171.0
-     - 180.5
-     - 188.7
-   * - ``shift``
-     - ``scan_clk2``
-     - top
-     - 478
-     - 180.5
+     - 177.1
+     - 181.4
      - 186.3
-     - 188.4
+   * - ``shift``
+     - ``scan_clk2``
+     - top
+     - 478
+     - 179.9
+     - 181.8
+     - 184.1
    * - ``shift``
      - ``scan_clk2``
      - tiles
      - 10,196
-     - 171.9
-     - 181.0
-     - 188.9
+     - 177.7
+     - 182.2
+     - 187.3
    * - ``shift``
      - ``scan_clk3``
      - top
      - 2,725
-     - 171.6
-     - 177.8
-     - 183.6
+     - 170.4
+     - 174.4
+     - 178.3
    * - ``shift``
      - ``scan_clk3``
      - tiles
      - 10,196
-     - 169.0
-     - 178.3
-     - 186.4
+     - 176.1
+     - 180.6
+     - 185.8
 
-Reset at FF: every ready and survivor valid is low 258.6 ps after ``rst_n``
-falls, the last at ``rast0_ready``.
+Reset at FF: every ready and survivor valid is low 368.2 ps after ``rst_n``
+falls, the last at ``rast1_ready``.
 
-Column clock gates at FF: ``clk`` rises there 51.4 to 64.4 ps after its pin,
-and ``scan_clk<c>`` falls there 35.7 to 40.9 ps after its own pin.
+Column clock gates at FF: ``clk`` rises there 67.2 to 78.0 ps after its pin,
+and ``scan_clk<c>`` falls there 35.6 to 40.9 ps after its own pin.
 
-From the build of commit 863f80f.
+From the build of commit 4b16dc4.
 
 Column 0 holds the intake at the west end and the reset synchronizer, and
 column 3 the return intake and the merge at the east end, which is why the
@@ -439,13 +439,13 @@ A capture is made with ``clk`` pulses at the functional period, with
 column's shift clock is still high makes no edge at that column's OR gate, and
 the column misses the capture. ``scan_clk3`` is the last to fall, 5 ns after
 the ``scan_clk0`` edge of the last load cycle, and the column clock must then
-stay low long enough to make a clean pulse. At SS, ``clk`` takes at least 96.1
-ps from its pin to the OR gates and the fall of a shift clock at most 76.0 ps,
-so the low time at a gate is 20.1 ps longer than between the pins. The top's
-timing view asks for up to 146 ps of low time on a shift clock pin at SS, so
-the capture edge must come at least 126 ps after ``scan_clk3`` falls at its
-pin. We take 5.2 ns as the earliest legal capture edge, which keeps 74 ps in
-hand, and FF needs less. The chain description (Scan chains of hsr_top,
+stay low long enough to make a clean pulse. At SS, ``clk`` takes at least 120.2
+ps from its pin to the OR gates and the fall of a shift clock at most 75.9 ps,
+so the low time at a gate is 44.3 ps longer than between the pins. The top's
+timing view asks for up to 157.3 ps of low time on ``clk`` at SS, which we
+take for the column clocks too, so the capture edge must come at least
+113.0 ps after ``scan_clk3`` falls at its pin. We take 5.2 ns as the
+earliest legal capture edge, which keeps 87 ps in hand, and FF needs less. The chain description (Scan chains of hsr_top,
 section Capture) gives the same window.
 
 .. list-table:: Capture after a load, at the pins (last load edge of ``scan_clk0`` at 0)

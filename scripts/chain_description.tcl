@@ -411,9 +411,9 @@ the column's shift clock, so a ``clk`` edge that comes while a shift clock is
 still high makes no edge at that column, and the column misses the capture.
 The last shift clock to fall is ``scan_clk3``, 5 ns after the ``scan_clk0``
 edge of the last load cycle, and the column clock must then stay low for the
-minimum pulse width of its registers (up to 146 ps at SS). At SS ``clk``
-reaches the OR gates at least 20 ps later than a shift clock's fall, measured
-from the pins, so the capture edge may come from 5.13 ns on. We take 5.2 ns as
+minimum pulse width of its registers (up to 157 ps at SS). At SS ``clk``
+reaches the OR gates at least 44 ps later than a shift clock's fall, measured
+from the pins, so the capture edge may come from 5.12 ns on. We take 5.2 ns as
 the earliest legal capture edge. The table gives that timing, with the last
 load edge of ``scan_clk0`` at 0 ns:
 
