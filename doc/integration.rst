@@ -271,7 +271,7 @@ falls, the last at ``rast1_ready``.
 Column clock gates at SS: ``clk`` rises there 120.2 to 138.3 ps after its
 pin, and ``scan_clk<c>`` falls there 66.5 to 75.9 ps after its own pin.
 
-From the build of commit 4b16dc4.
+From the build of commit 6565a32 (run make-signoff-6565a32).
 
 .. list-table:: Clock insertion delay at FF (ps)
    :header-rows: 1
@@ -374,7 +374,7 @@ falls, the last at ``rast1_ready``.
 Column clock gates at FF: ``clk`` rises there 67.2 to 78.0 ps after its pin,
 and ``scan_clk<c>`` falls there 35.6 to 40.9 ps after its own pin.
 
-From the build of commit 4b16dc4.
+From the build of commit 6565a32 (run make-signoff-6565a32).
 
 Column 0 holds the intake at the west end and the reset synchronizer, and
 column 3 the return intake and the merge at the east end, which is why the
@@ -610,7 +610,7 @@ per rail is the power over that voltage. The same current flows in VDD and
 VSS. Activity comes from testbench runs without cell delays, so glitch
 power is not included.
 
-.. list-table:: Power and current per rail
+.. list-table:: Power and current per rail, at 1.2 GHz
    :header-rows: 1
 
    * - Activity
@@ -619,45 +619,45 @@ power is not included.
      - Per bump (mA)
      - One tile (mW, mA)
    * - Workload, two quads and two returns per cycle over all tiles
-     - 44.87
-     - 64.1
-     - 4.0
-     - 4.13, 5.9
+     - 50.79
+     - 72.6
+     - 4.5
+     - 4.62, 6.6
    * - Shift, 250 MHz, every clock gate open, reset state (the bound)
-     - 72.51
-     - 103.6
-     - 6.5
-     - 8.34, 11.9
+     - 75.85
+     - 108.4
+     - 6.8
+     - 8.69, 12.4
    * - Shift as above, after 300 quad pairs of traffic
-     - 57.64
-     - 82.3
-     - 5.1
-     - 6.58, 9.4
+     - 58.89
+     - 84.1
+     - 5.3
+     - 6.68, 9.5
    * - Hot column, one quad and one return per cycle into each tile of
        one column
-     - 80.24
-     - 114.6
-     - 7.2
-     - 8.64, 12.3
+     - 89.28
+     - 127.5
+     - 8.0
+     - 9.56, 13.7
 
-From the build of commit 863f80f, and for the shift bound from the same
-layouts rebuilt at commit 305811a (run make-signoff-305811a).
+From the build of commit 6565a32 (run make-signoff-6565a32).
 
 The block's figures include the tiles. The hot-column run gives all eight
 tiles the power of a busy one although only two are, so its current is a
-bound. At 1.25 times the worst power the block draws 143.3 mA per rail.
+bound. At 1.25 times the worst power the block draws 159.4 mA per rail.
 Every scan flop inverts on its scan path, so shifting the reset state, one
 value along each chain, toggles more flops than any data a test leaves
-behind (84.6% of a tile's flops and 52.9% of the top's in a mean cycle,
-against 52.5% and 37.6% after traffic). That window is the shift figure of
-record, a bound, and the one after traffic is typical.
+behind (85.4% of a tile's flops and 52.9% of the top's in a mean cycle,
+against 53.4% and 37.0% after traffic). That window is the shift figure of
+record, a bound, and the one after traffic is typical. Release 1.0 at
+1.125 GHz drew 44.87 mW in the workload and 80.24 mW in the hot column.
 
 The limit on static drop is 3% of the rail at 1.25 times the worst power,
 from the bump to any cell. A cell in a tile sees the drop of the top's grid
 to the tile's pins plus that of the tile's grid, so each level has its share
 at the workload's power, 0.5% in the tile and 1.9% at the top.
 
-.. list-table:: Static IR drop, VDD and VSS
+.. list-table:: Static IR drop, VDD and VSS, at 1.2 GHz
    :header-rows: 1
 
    * - Level
@@ -668,35 +668,34 @@ at the workload's power, 0.5% in the tile and 1.9% at the top.
      - Hot column
    * - Tile
      - 0.5%
-     - 0.185%, 0.201%
-     - 0.093%, 0.092%
-     - 0.081%, 0.084%
-     - 0.261%, 0.287%
+     - 0.208%, 0.199%
+     - 0.113%, 0.096%
+     - 0.097%, 0.085%
+     - 0.262%, 0.239%
    * - Top, tiles included as loads
      - 1.9%
-     - 1.081%, 1.205%
-     - 0.610%, 0.913%
-     - 0.497%, 0.721%
-     - 1.105%, 1.255%
+     - 1.123%, 1.436%
+     - 0.638%, 0.952%
+     - 0.518%, 0.733%
+     - 1.185%, 1.486%
    * - Sum of the worse rail of each level
      - 2.4%
-     - 1.406%
-     - 1.006%
-     - 0.805%
-     - 1.542%
+     - 1.643%
+     - 1.064%
+     - 0.830%
+     - 1.748%
    * - Sum at 1.25 times
      - 3%
-     - 1.758%
-     - 1.257%
-     - 1.007%
-     - 1.928%
+     - 2.054%
+     - 1.330%
+     - 1.038%
+     - 2.185%
 
-From the build of commit 863f80f, and for the shift bound from the same
-layouts rebuilt at commit 305811a (run make-signoff-305811a).
+From the build of commit 6565a32 (run make-signoff-6565a32).
 
 Sign-off feeds the block at its bumps as ideal sources, so the drop in the
 package and in the chip's own grid up to the bumps is not in these figures.
-At 1.25 times the hot column's power that leaves 1.07% of the rail for
+At 1.25 times the hot column's power that leaves 0.81% of the rail for
 them.
 
 Layers and keep-outs

@@ -1145,12 +1145,12 @@ MHz with all clock gates open. Every scan flop inverts on its scan path, so a
 chain that holds one value toggles every flop in every cycle, random data
 toggles about half of them, and a real test shifts whatever its capture left.
 The figure of record is therefore the most that the testbench can make
-toggle: the reset state, shifted right after reset, which toggles 84.6% of a
-tile's flops and 52.9% of the top's in a mean cycle. The block then draws
-72.5 mW (8.34 mW a tile). After 300 quad pairs of traffic the window toggles
-52.5% and 37.6% and draws 57.6 mW (6.58 mW a tile). Both lie below the hot
-column's bound of 80.2 mW and above the spread workload's 44.9 mW, so the
-hot column sets the grid.
+toggle: the reset state, shifted right after reset, which toggles 85.4% of a
+tile's flops and 52.9% of the top's in a mean cycle. At the 1.2 GHz grade
+the block then draws 75.9 mW (8.69 mW a tile). After 300 quad pairs of
+traffic the window toggles 53.4% and 37.0% and draws 58.9 mW (6.68 mW a
+tile). Both lie below the hot column's bound of 89.3 mW and above the spread
+workload's 50.8 mW, so the hot column sets the grid.
 
 The functional activity comes from two runs. The spread workload brings two quads
 and two returns per cycle over the eight tiles, so each tile is only a quarter
