@@ -95,7 +95,11 @@ write_sdc -digits 6 $raw
 # input delay takes the late arrival for setup and the early one for hold.
 # An output delay takes the early one for setup and the late one for hold,
 # and its path also gets back the clock reconvergence pessimism shared with
-# the launching register, which is folded into the number too.
+# the launching register, which is folded into the number too. Where
+# registers with different shared clock paths feed one port, one number
+# cannot give each its own credit, so the credit folded in is the one that
+# keeps the port's worst slack: the worst slack less the least slack that
+# any of its paths has without credit.
 proc reference_arrival {clock pin} {
     with_output_to_variable text {
         report_arrival -digits 6 [get_pins $pin]
@@ -116,7 +120,12 @@ proc output_offset {port side arrivals} {
     }
     set path [lindex $paths 0]
     set clock [expr {[ps [$path target_clk_arrival]] - [ps [$path target_clk_time]]}]
-    set pessimism [expr {abs([ps [$path check_crpr]])}]
+    set worst [ps [$path slack]]
+    set bare $worst
+    foreach other [find_timing_paths -to [get_ports $port] -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
+        set bare [expr {min($bare, [ps [$other slack]] - abs([ps [$other check_crpr]]))}]
+    }
+    set pessimism [expr {$worst - $bare}]
     set expected [expr {$side eq "max" ? $early : $late}]
     if {abs($clock - $expected) > 0.01} {
         fail "$port: target clock at [format %.3f $clock] ps, not at the reference arrival [format %.3f $expected] ps"
