@@ -49,8 +49,14 @@ need the layout and the sign-off scripts to do so. The hand-off SDC is the
 same constraints written out of a timing session of the final netlist and
 SPEF, with the reference arrival folded into each delay as a plain number.
 An output delay also holds the clock reconvergence pessimism that its
-port's worst path shares with the reference register, because the plain
-delay has no clock path left to share.
+paths share with the reference register, because the plain delay has no
+clock path left to share. Where registers with different shared paths feed
+one port (the reset synchronizer and the return intake's ready register at
+``ret0_ready`` and ``ret1_ready``), one number cannot give each its own
+credit, so the number is the one that keeps the port's worst slack as the
+project's constraints give it. Other paths to that port may then read a
+little better or worse than in the project's constraints, never the port's
+worst.
 
 The arrival differs by corner. For example, the tile's ``clk`` reached its
 reference register between 192 and 227 ps at SS and between 107 and 126 ps at

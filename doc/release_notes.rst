@@ -1,6 +1,143 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the 1.2 GHz grade: the same RTL, outline, die, channels,
+pins, layers and bumps as release 1.0, signed off with the core clock at
+833.3 ps. The port budgets keep their picoseconds and the shift clocks
+their 4 ns. It is built from commit 6565a32 by ``make signoff`` from a
+fresh clone with an empty build folder.
+
+.. list-table:: Verdicts
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff`` (whole run, commit 6565a32)
+     - ``signoff run --release`` (same build)
+   * - ``hsr_tile``
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed under the release bars (mutants 30 of 30, control 18 of 20)
+   * - ``hsr_top``
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 31 checks passed under the release bars (mutants 30 of 30, control 20 of 20)
+
+Every power run (workload, shift bound, shift after traffic, hot column) of
+both levels, the IR sum and every own script (floorplan and scan targets,
+insertion and skew, flat timing, scan flush and scan patterns of both
+levels, four-state reset check) passed in the same run.
+
+What changed from 1.0:
+
+- The core period is one make variable, ``CORE_PERIOD_PS``, now 833.3 by
+  default, which the constraints of every stage, check, hand-off view and
+  sign-off run read. Synthesis, placement, the tree and the repairs all aim
+  at it. The design descriptions and the bench runs of sign-off use
+  0.8333 ns.
+- A new flow stage, ``flow/eco.tcl`` (``8_eco``), runs on the routed
+  database of each level before finishing: setup repair by Vt swap (SLVT
+  allowed, within the 32% cap) and sizing, buffering, hold repair at SS and
+  FF in ``func`` and ``shift``, every unchanged cell locked while the
+  changed ones are legalized, and new routes for the touched nets. Its
+  changes at this grade:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Change
+       - ``hsr_tile``
+       - ``hsr_top``
+     * - Vt swaps
+       - 0
+       - 2
+     * - Resized
+       - 30
+       - 48
+     * - Setup buffers
+       - 0
+       - 0
+     * - Hold buffers
+       - 347
+       - 668
+     * - Nets routed again
+       - 754
+       - 1,433
+
+- The tile's core is frozen at its RTL-freeze size (``TILE_CORE_SIZE``),
+  since the grade's synthesis would have sized it 0.5 um larger. The grade's
+  netlist fills it to 58.6% at the start.
+- The hand-off SDC writer folds into each output port's resolved delay the
+  pessimism credit that keeps the port's worst slack, since two registers
+  with different shared clock paths feed ``ret0_ready`` and ``ret1_ready``
+  in the grade's layout.
+- The chain descriptions give the capture pulse at the new period, and the
+  capture window from the grade's clock tree (5.2 ns keeps 87 ps over the
+  earliest legal edge).
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (888.9 ps)
+     - 1.1 (833.3 ps)
+   * - Worst setup slack, tile and top (sign-off)
+     - +46.7 ps, +25.3 ps
+     - +32.2 ps, +27.6 ps
+   * - Worst hold slack, tile and top
+     - +12.5 ps, +9.0 ps
+     - +14.7 ps, +10.6 ps
+   * - Flat timing, setup and hold
+     - +14.1 ps, +9.2 ps
+     - +11.9 ps, +11.3 ps
+   * - Placed cells, tile and top's own
+     - 24,270 and 19,704
+     - 25,115 and 26,157
+   * - SLVT share, tile, top, design
+     - 1.9%, 0.1%, 1.7%
+     - 2.4%, 0.1%, 2.1%
+   * - LVT share, tile and top
+     - 57.1%, 12.6%
+     - 56.1%, 22.1%
+   * - Power, workload: tile and block
+     - 4.13 mW, 44.87 mW
+     - 4.62 mW, 50.79 mW
+   * - Power, shift bound: tile and block
+     - 8.34 mW, 72.51 mW
+     - 8.69 mW, 75.85 mW
+   * - Power, hot column: tile and block
+     - 8.64 mW, 80.24 mW
+     - 9.56 mW, 89.28 mW
+   * - IR sum at 1.25 times, workload, shift bound, hot column
+     - 1.758%, 1.257%, 1.928%
+     - 2.054%, 1.330%, 2.185%
+
+What was run:
+
+- ``make -j8 signoff`` with ``SIGNOFF_RECORD=--record`` on the closed build
+  (commit e81f9c3), which passed every level, power run and own script and
+  renewed ``runs/signoff.csv`` (commit 6565a32).
+- ``make -j8 signoff`` from a fresh clone of commit 6565a32 with an empty
+  build folder (run make-signoff-6565a32).
+- ``signoff run --release`` on ``hsr_tile`` and ``hsr_top`` on that build
+  (run release-6565a32).
+- ``make handoff`` and ``make handoff-test`` on the same build, at commit
+  f99c6d4, whose hand-off SDC writer folds in the pessimism credit that
+  keeps each port's worst slack (at 6565a32 the SDC check agreed in 11 of
+  14 cases), and ``make clock-insertion`` on the same build.
+- The test command of CI (``.ci/run``) on a fresh clone of commit 1e71033
+  with an empty HOME: 6 passed, 0 failed, in under 10 minutes.
+
+What was not run: ``make model`` (the ordering models do not depend on the
+period). The reset check's simulation keeps its own clock of 0.8889 ns,
+which no check of it depends on.
+
+Open: the items of release 1.0.1 below stand. The top's setup repair at
+global route adds about 5,400 buffers on spine nets that are near-critical
+at the shorter period, so the top has 26,157 placed cells of its own
+against the estimate of 14,000. The size check judges the synthesized
+netlist (13,440 cells), which is near the estimate.
+
 Release 1.0.1
 -------------
 

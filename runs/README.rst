@@ -91,7 +91,7 @@ the file named in the last column.
      - 0cb069e
      - hsr_top
      - GDS
-     - +29.0
+     - +28.9
      - 0
      - +11.4 (FF)
      - 2 tracks at global route
@@ -274,6 +274,94 @@ the file named in the last column.
      - 0
      - 4,034 / 3,159
      - ``release_1_0_1.rst``
+   * - start-833-19a9a96
+     - 19a9a96 (release 1.0 layouts), timed at 833.3 ps
+     - both
+     - flow timer, sign-off slack and flat timing of the routed layouts
+     - tile -7.2 (sign-off -0.1), top -44.8 (sign-off -30.3), flat -41.5
+     - -99.6 / -757.6
+     - +12.5 / +9.0
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - grade-33c4887
+     - 33c4887
+     - both
+     - final, every stage and the ECO at 833.3 ps
+     - +22.8 / +26.8
+     - 0
+     - +15.1 / +10.9
+     - 0
+     - 0
+     -
+     - ``speed_grade.rst``
+   * - record-33c4887
+     - 33c4887
+     - hsr_tile
+     - ``make signoff --record``, stopped: tile FAIL on its die-area goal (6,122.4 um2)
+     - +28.9
+     -
+     - +14.9
+     -
+     -
+     - 4,126
+     - ``speed_grade.rst``
+   * - grade-1e71033
+     - 1e71033
+     - both
+     - final, tile core frozen at its RTL-freeze size
+     - +27.4 / +22.4
+     - 0
+     - +15.6 / +11.3
+     - 0
+     - 0
+     -
+     - ``speed_grade.rst``
+   * - record-1e71033
+     - 1e71033 (later commits to e81f9c3 changed documents only)
+     - both
+     - ``make signoff`` with ``--record``, tile PASS, top PASS, every power run and own script passed
+     - +32.2 / +27.6
+     - 0
+     - +14.7 / +10.6
+     -
+     - 0
+     - 4,131 / 3,662
+     - ``speed_grade.rst``
+   * - make-signoff-6565a32
+     - 6565a32, fresh clone, empty build
+     - both
+     - ``make signoff``, tile PASS, top PASS, every power run and own script passed (layouts with the same md5 sums as grade-1e71033)
+     - +32.2 / +27.6
+     - 0
+     - +14.7 / +10.6
+     -
+     - 0
+     - 4,131 / 3,662
+     - ``speed_grade.rst``
+   * - release-6565a32
+     - 6565a32, build of make-signoff-6565a32
+     - both
+     - ``signoff run --release``, tile PASS (mutants 30 of 30, control 18 of 20), top PASS (30 of 30, 20 of 20)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - handoff-f99c6d4
+     - f99c6d4, build of make-signoff-6565a32
+     - both
+     - ``make handoff`` (SDC check 14 of 14, largest difference 0.00 ps, manifest of 38 files) and ``make handoff-test`` passed; at 6565a32 the SDC check agreed in 11 of 14
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``speed_grade.rst``
 
 Cell areas of sign-off runs are sign-off's ``cell_area_um2``.
 
@@ -285,5 +373,6 @@ before the first full pass, and the whole sign-off runs of both levels at
 b9f915c passed on it. From here on an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit and in a record here.
 At freeze the tile's outline is 77.76 x 77.76 um and the die 364.608 x
-196.560 um. ``signoff.csv`` holds the figures of both whole runs at b9f915c,
-written by ``--record``.
+196.560 um. ``signoff.csv`` holds the figures of both whole runs of
+record-1e71033 at the 1.2 GHz grade, written by ``--record``; until then it
+held those of the whole runs at b9f915c.
