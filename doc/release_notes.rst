@@ -125,8 +125,9 @@ What was run:
   f99c6d4, whose hand-off SDC writer folds in the pessimism credit that
   keeps each port's worst slack (at 6565a32 the SDC check agreed in 11 of
   14 cases), and ``make clock-insertion`` on the same build.
-- The test command of CI (``.ci/run``) on a fresh clone of commit 1e71033
-  with an empty HOME: 6 passed, 0 failed, in under 10 minutes.
+- The test command of CI (``.ci/run``) on fresh clones of commits 1e71033
+  and 481f7ac with an empty HOME: 6 passed, 0 failed, in under 10 minutes
+  each.
 
 What was not run: ``make model`` (the ordering models do not depend on the
 period). The reset check's simulation keeps its own clock of 0.8889 ns,
