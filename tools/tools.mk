@@ -229,7 +229,7 @@ define reset_x
 	@mkdir -p $(BUILD)/reset
 	@echo "reset check of the $(1), log in $(BUILD)/reset/$(1).log"
 	@start=$$SECONDS; status=0; \
-	$(SIM) sim $(SIM_FLAGS) --top hsr_reset_x_tb tests/reset/hsr_reset_x_tb.sv $(2) $(CELL_MODELS) \
+	$(SIM) sim $(SIM_FLAGS) --top hsr_reset_x_tb tests/reset/hsr_reset_x_tb.sv $(2) $(CELL_MODELS) +core_period_ps=$(CORE_PERIOD_PS) \
 		> $(BUILD)/reset/$(1).log 2>&1 || status=$$?; \
 	grep -E 'unknown control|in reset:|after the release|no survivor|RESET X' $(BUILD)/reset/$(1).log \
 		|| tail -20 $(BUILD)/reset/$(1).log; \
