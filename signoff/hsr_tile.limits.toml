@@ -14,11 +14,12 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Core clock, 1.125 GHz
+# Core clock, 1.2 GHz grade (release 1.1), which also meets the 1.125 GHz
+# of the first release
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "capture"]
-period_ns = 0.8889
+period_ns = 0.8333
 uncertainty_ns = [0.008, 0.027]
 
 # Shift clock of the tile's column, 250 MHz
@@ -32,3 +33,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "die_area_um2"
 max = 6047.0
+
+# Workload power at 833.3 ps at most 90% of release 1.1's 4.62 mW
+[[goal]]
+figure = "power_mw"
+max = 4.16

@@ -14,11 +14,12 @@ ir_drop_pct = 1.9
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Core clock, 1.125 GHz
+# Core clock, 1.2 GHz grade (release 1.1), which also meets the 1.125 GHz
+# of the first release
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "capture"]
-period_ns = 0.8889
+period_ns = 0.8333
 uncertainty_ns = [0.008, 0.027]
 
 # Four shift clocks, 250 MHz, rising 1 ns apart
@@ -89,3 +90,14 @@ max = 11
 [[goal]]
 figure = "die_area_um2"
 max = 71668.0
+
+# Workload power of the block at 833.3 ps, tiles included, at most 90% of
+# release 1.1's 50.79 mW
+[[goal]]
+figure = "power_mw"
+max = 45.7
+
+# Cell area of the top's own cells at most 90% of release 1.1's 3,661.8 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 3300.0
