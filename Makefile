@@ -41,13 +41,58 @@ END_WIDTH ?= 20
 # Placement
 PLACE_DENSITY ?= 0.65
 
-# Clock tree and repairs
-# The tile keeps more hold in hand, because the top's flat timing reads
-# hold inside a tile a few picoseconds worse than the tile alone.
-CTS_BUFFER ?= BUFx12_ASAP7_75t_L
-SETUP_MARGIN ?= 20
-TILE_HOLD_MARGIN ?= 15
-TOP_HOLD_MARGIN ?= 10
+# Clock trees
+# The builder sizes each buffer to its load from this list. Behind the
+# clock gates a tile's flops see an edge in about one cycle in 28 on the
+# workload, so the power of a tree lies in its always-clocked part: the
+# root, the nets to the gates and the registers without a gate. A BUFx12
+# on each of those nets, as in release 1.1, spent twice the internal
+# energy of the BUFx6f that such a net needs. LVT keeps the tile's
+# insertion where it was; an RVT tree came out 50 ps later with more
+# buffers and more power, and a list without BUFx12 needed 80 more
+# buffers for the long nets of the root.
+TILE_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TILE_CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+TOP_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TOP_CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+
+# Setup margins, in ps, by stage
+# Each covers the gap between the flow's timer at that stage and sign-off
+# on the finished layout. The flow's timer on extracted parasitics reads
+# setup about 5 ps worse than sign-off, and global routes read it 2 to 7 ps
+# worse than the detailed routes, so the tile aims low after the tree and
+# lower still once routed. The top keeps 20 ps at every stage, because
+# flat timing reads its rasterizer port paths about 16 ps worse than the
+# top alone does.
+TILE_SETUP_MARGIN ?= 10
+TILE_GRT_SETUP_MARGIN ?= 5
+TILE_ECO_SETUP_MARGIN ?= 3
+TOP_SETUP_MARGIN ?= 20
+TOP_GRT_SETUP_MARGIN ?= 20
+TOP_ECO_SETUP_MARGIN ?= 20
+
+# Power recovery after routing, with its own setup margin
+# The cells it changes are placed and routed again, which cost up to 12 ps
+# of setup and 3 ps of hold in the tile's trial runs, so recovery keeps
+# 25 ps of setup and the ECO's hold repair 3 ps more than the tile's
+# margin. A recovery keeps all of its changes or none: on the tile's
+# routed database it kept them at 25 ps and took them all back at 15, 20
+# and 30 ps. The top has no slack beyond its margin and recovers nothing.
+TILE_POWER_RECOVERY ?= 100
+TILE_ECO_RECOVERY_MARGIN ?= 25
+TILE_ECO_HOLD_MARGIN ?= 9
+TOP_POWER_RECOVERY ?= 0
+TOP_ECO_RECOVERY_MARGIN ?= 20
+TOP_ECO_HOLD_MARGIN ?= 3
+
+# Hold margins, in ps
+# Sign-off reads hold about 1 ps worse than the flow's timer, and the
+# top's flat timing reads hold inside a tile up to 2.4 ps worse than the
+# tile alone. The tile keeps 6 ps and the top 3 ps. Hold repair may also
+# use the kit's delay cells.
+TILE_HOLD_MARGIN ?= 6
+TOP_HOLD_MARGIN ?= 3
+HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Routing and finish
 FILL_CELLS ?= FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
@@ -68,15 +113,24 @@ TOP_GDS := $(TOP)/gds/hsr_top.gds
 COMMON_SCRIPTS := flow/common.tcl
 STAGE_ENV = CORE_PERIOD_PS=$(CORE_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=$(PLACE_SITE) \
 	TAP_CELL=$(TAP_CELL) TIE_LOW_CELL=$(TIE_LOW_CELL) LOCKUP_LATCH_CELL=$(LOCKUP_LATCH_CELL) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
-	PLACE_DENSITY=$(PLACE_DENSITY) CTS_BUFFER=$(CTS_BUFFER) SETUP_MARGIN=$(SETUP_MARGIN) FILL_CELLS="$(FILL_CELLS)"
+	PLACE_DENSITY=$(PLACE_DENSITY) FILL_CELLS="$(FILL_CELLS)" HOLD_ARGS="$(HOLD_ARGS)" RECOVERY_ARGS="$(RECOVERY_ARGS)" \
+	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)"
 TILE_ENV = $(STAGE_ENV) DESIGN=hsr_tile SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NETLIST) \
 	RESULTS_DIR=$(TILE)/pnr REPORTS_DIR=$(TILE)/reports \
 	CORE_UTILIZATION=$(TILE_UTILIZATION) TILE_CORE_SIZE="$(TILE_CORE_SIZE)" MAX_ROUTING_LAYER=$(TILE_MAX_LAYER) CTS_ARGS="$(TILE_CTS_ARGS)" \
-	HOLD_MARGIN=$(TILE_HOLD_MARGIN)
+	CTS_BUFFERS="$(TILE_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TILE_CTS_ROOT_BUFFER) CTS_SETUP_ARGS="$(TILE_CTS_SETUP_ARGS)" \
+	GRT_SETUP_ARGS="$(TILE_GRT_SETUP_ARGS)" SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	GRT_SETUP_MARGIN=$(TILE_GRT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_RECOVERY_MARGIN=$(TILE_ECO_RECOVERY_MARGIN) \
+	ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) \
+	POWER_RECOVERY=$(TILE_POWER_RECOVERY)
 TOP_ENV = $(STAGE_ENV) DESIGN=hsr_top SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
 	RESULTS_DIR=$(TOP)/pnr REPORTS_DIR=$(TOP)/reports MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
 	CHANNEL_WIDTH=$(CHANNEL_WIDTH) SPINE_HEIGHT=$(SPINE_HEIGHT) END_WIDTH=$(END_WIDTH) CTS_ARGS="$(TOP_CTS_ARGS)" \
-	HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_SETUP_ARGS="$(TOP_CTS_SETUP_ARGS)" \
+	GRT_SETUP_ARGS="$(TOP_GRT_SETUP_ARGS)" SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_RECOVERY_MARGIN=$(TOP_ECO_RECOVERY_MARGIN) \
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	POWER_RECOVERY=$(TOP_POWER_RECOVERY) \
 	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) MACRO_LIBS_SS=$(word 2,$(TILE_VIEWS)) MACRO_LIBS_FF=$(word 3,$(TILE_VIEWS)) \
 	MACRO_LIBS_TT=$(word 4,$(TILE_VIEWS))
 GDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)

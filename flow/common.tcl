@@ -148,6 +148,85 @@ proc set_layer_values {} {
 # SLVT is left to synthesis, which keeps its share under the limit.
 set_dont_use {DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_SL}
 
+# Hold repair
+# Hold repair may also use the kit's delay cells (HB1xp67 to HB4xp67),
+# which the list above bars with the other fractional sizes. One HB4xp67
+# gives about as much delay at the fast corner as two BUFx2 in a row, at
+# 70% of their area and with one output switching in place of two.
+proc repair_hold {{margin ""}} {
+    if {$margin eq ""} {
+        set margin $::env(HOLD_MARGIN)
+    }
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing -hold -hold_margin $margin {*}$::env(HOLD_ARGS)
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+}
+
+# Power recovery
+# Paths with setup slack beyond the margin give it up for smaller cells
+# and other thresholds. It runs ahead of hold repair, which then mends any
+# end that a slower cell took below the hold margin. POWER_RECOVERY is the
+# share of paths with slack that it works on; 0 leaves it out.
+proc recover_power {margin} {
+    if {$::env(POWER_RECOVERY) > 0} {
+        repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $margin {*}$::env(RECOVERY_ARGS)
+    }
+}
+
+# Changes that repairs make
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+# A Vt swap keeps the cell's name but for the flavour suffix, a resize
+# changes its drive, and cells new after a step are its buffers.
+proc base_name {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+    return $base
+}
+
+proc changes {from to} {
+    set counts [dict create "Vt swaps" 0 "resized" 0 "buffers" 0 "removed" 0]
+    dict for {name master} $to {
+        if {![dict exists $from $name]} {
+            dict incr counts buffers
+        } elseif {[dict get $from $name] ne $master} {
+            dict incr counts [expr {[base_name [dict get $from $name]] eq [base_name $master] ? "Vt swaps" : "resized"}]
+        }
+    }
+    dict for {name master} $from {
+        if {![dict exists $to $name]} {
+            dict incr counts removed
+        }
+    }
+    return $counts
+}
+
+# Table of changes, from a list of step names each with the masters before
+# and after it
+proc change_table {steps} {
+    set table [format "%-16s %8s %8s %8s %8s\n" step "Vt swaps" resized buffers removed]
+    foreach {step from to} $steps {
+        append table [format "%-16s %8d %8d %8d %8d\n" $step {*}[dict values [changes $from $to]]]
+    }
+    return $table
+}
+
 # Fences
 # A fence guides the first pass of global placement, which releases it.
 proc fence {name box cells} {
@@ -216,4 +295,16 @@ proc snap {value step} {
 
 proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Router violations
+# The router ends without an error when it leaves violations, so a stage
+# stops here when the count is not 0 or could not be read from its log.
+proc check_route_violations {count} {
+    if {![string is integer -strict $count]} {
+        error "the router's count of violations left could not be read"
+    }
+    if {$count != 0} {
+        error "the router left $count violations"
+    }
 }

@@ -37,8 +37,7 @@ if {$moved > 0} {
 # builder balances the top's registers against the tiles' registers behind
 # those pins, so a crossbar register and the tile register it feeds see
 # one edge.
-set buffer $::env(CTS_BUFFER)
-clock_tree_synthesis -buf_list $buffer -root_buf $buffer {*}$::env(CTS_ARGS)
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_ARGS)
 
 # Constraints on the built tree
 set ::clock_tree_built 1
@@ -48,9 +47,14 @@ read_modes $modes {estimate_parasitics -placement}
 # Setup first, then hold at every scene. Shift is timed beside func, so
 # that the scan paths from flop to flop get their hold buffers and
 # scan_en its setup.
+set before [cell_masters]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set after_design [cell_masters]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(CTS_SETUP_ARGS)
+set after_setup [cell_masters]
+repair_hold
+set after [cell_masters]
+set routing "\n== Repair changes\n[change_table [list design $before $after_design setup $after_design $after_setup hold $after_setup $after]]"
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,5 @@
-# ECO on the routed database: setup and hold repair on extracted parasitics,
-# then new routes for the nets it touched
+# ECO on the routed database: setup repair, power recovery and hold repair
+# on extracted parasitics, then new routes for the nets it touched
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -10,54 +10,64 @@ set block [ord::get_db_block]
 
 # Cells the ECO may use
 # The stages before it keep SLVT cells and scan flops out of repair. Here
-# they may swap to SLVT, on the failing cones only, within the cap below.
+# repairs and power recovery may use them, SLVT's fractional sizes among
+# them, within the cap below. The router's count of violations left is
+# checked after the ECO's routes. The delay cells stay barred: freed with
+# the rest of SLVT, they took the place of the tile's output port buffers
+# in power recovery, 30 ps slower than the buffers they replaced.
 set_dont_use {DFFHQx4_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 unset_dont_use {SDFH*_ASAP7_75t_* *_ASAP7_75t_SL}
+set_dont_use {HB*_ASAP7_75t_SL}
 set slvt_cap 0.32
 
 # Cells before the ECO
-proc cell_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
 set before [cell_masters]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+    dict set nets_before [$inst getName] [signal_nets $inst]
+}
 
-# Setup, then hold in every mode at SS and FF
+# Setup, then power recovery, then hold in every mode at SS and FF
+# Recovery here keeps a wider margin than setup repair, because the nets
+# of the cells it changes are routed again afterwards.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 set after_setup [cell_masters]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+recover_power $::env(ECO_RECOVERY_MARGIN)
+
+# Port cells keep their masters
+# Recovery sees only this level's own budgets. In the tile it took the
+# lockup latches, which drive the chain ends to the top's scan outputs,
+# from DLLx2 in LVT to DLLx1 in RVT, and the top's nominal budget on those
+# outputs then failed by 18 ps. Lockup latches and port buffers go back to
+# the masters they had before recovery.
+set restored 0
+dict for {name master} $after_setup {
+    set inst [$block findInst $name]
+    if {[regexp {^(scan_lockup|input|output)[0-9]} $name] && $inst ne "NULL" \
+            && [[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+}
+puts "Port cells restored after recovery: $restored"
+set after_recovery [cell_masters]
+repair_hold $::env(ECO_HOLD_MARGIN)
 set after [cell_masters]
 
-# Changes by kind
-# A Vt swap keeps the cell's name but for the flavour suffix, a resize
-# changes its drive, and cells new after a repair are its buffers.
-proc base_name {master} {
-    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
-    return $base
-}
-set changes [dict create "Vt swaps" 0 "resized" 0 "setup buffers" 0 "hold buffers" 0 "removed" 0]
-set touched {}
+set eco_report "\n== ECO changes\n[change_table [list setup $before $after_setup "power recovery" $after_setup $after_recovery hold $after_recovery $after]]Port cells restored after recovery: $restored\n"
+
+set touched [dict create]
 dict for {name master} $after {
-    if {![dict exists $before $name]} {
-        dict incr changes [expr {[dict exists $after_setup $name] ? "setup buffers" : "hold buffers"}]
-        lappend touched $name
-    } elseif {[dict get $before $name] ne $master} {
-        dict incr changes [expr {[base_name [dict get $before $name]] eq [base_name $master] ? "Vt swaps" : "resized"}]
-        lappend touched $name
+    if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+        dict set touched $name 1
     }
 }
+set removed_nets {}
 dict for {name master} $before {
     if {![dict exists $after $name]} {
-        dict incr changes removed
+        lappend removed_nets {*}[dict get $nets_before $name]
     }
-}
-set eco_report "\n== ECO changes\n"
-dict for {kind count} $changes {
-    append eco_report [format "%-14s %6d\n" $kind $count]
 }
 puts $eco_report
 
@@ -86,7 +96,7 @@ if {$slvt > $slvt_cap * $counted} {
 # changed cells move, and is released afterwards.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getName] ni $touched && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $touched [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -101,12 +111,15 @@ check_placement -verbose
 # Every net on a changed cell loses its detailed wires and is routed again
 # from new guides. The rest of the routing stays as it is.
 set nets {}
-foreach name $touched {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
+foreach name [dict keys $touched] {
+    foreach net_name [signal_nets [$block findInst $name]] {
+        dict set nets $net_name [$block findNet $net_name]
+    }
+}
+foreach net_name $removed_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+        dict set nets $net_name $net
     }
 }
 dict for {name net} $nets {
@@ -123,6 +136,7 @@ with_output_to_variable routes {
 puts $routes
 set count [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $routes] end]
 set routing "$eco_report\n== Detailed routes\nViolations left: $count\n"
+check_route_violations $count
 
 # The database and DEF go out before extraction, which drops the router's
 # patches.

@@ -31,8 +31,12 @@ if {$step eq "global"} {
     # the room in the spine that hold repair needs, so it is left out.
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set before [cell_masters]
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) {*}$::env(GRT_SETUP_ARGS)
+    set after_setup [cell_masters]
+    repair_hold
+    set after [cell_masters]
+    append routing "\n== Repair changes\n[change_table [list setup $before $after_setup hold $after_setup $after]]"
     detailed_placement
     global_route -end_incremental
     check_placement -verbose
@@ -50,6 +54,7 @@ if {$step eq "global"} {
     puts $routes
     set count [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $routes] end]
     set routing "\n== Detailed routes\nViolations left: $count\n"
+    check_route_violations $count
 
     # The database and DEF go out before extraction, which drops the
     # router's patches.

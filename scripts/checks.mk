@@ -26,7 +26,7 @@ IR_HOT_REPORTS ?= $(BUILD)/signoff/hsr_tile-hotcolumn/report.json $(BUILD)/signo
 # Lower limits for a run that must fail, such as CLOCK_LIMITS="TILE_SKEW_PS=10"
 CLOCK_LIMITS ?=
 
-.PHONY: check-clocks check-flat-timing check-ir-sum shift-toggles test-checks
+.PHONY: check-clocks check-flat-timing check-ir-sum shift-toggles power-tables hold-classes test-checks
 
 # Insertion delay and skew, in the tile and over the hierarchy
 check-clocks: $(CHECK_TILE_DB) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
@@ -55,11 +55,31 @@ shift-toggles:
 	$(PYTHON_EXE) scripts/shift_toggles.py --period-ns 4.0 \
 		$(foreach run,hsr_tile-shift hsr_top-shift hsr_tile-shifttraffic hsr_top-shifttraffic,$(BUILD)/signoff/$(run)/activity/activity.tcl)
 
+# Hold buffers of each level's final layout by the pins they protect, from
+# the layouts as they stand (nothing is rebuilt)
+hold-classes:
+	@for level in hsr_tile hsr_top; do \
+		DB=$(BUILD)/$$level/pnr/9_final.odb LEVEL=$$level $(CHECK_RUN) scripts/hold_classes.tcl 2>&1 | grep -v '^read\|^generated' || exit 1; \
+	done
+
+# Power by cell kind, stage and master in each power run: the tile, the
+# top's own cells, and the block with its tiles
+POWER_RUNS ?= :workload -shift:shift\ bound -shifttraffic:shift\ after\ traffic -hotcolumn:hot\ column
+power-tables:
+	@for run in $(POWER_RUNS); do \
+		suffix=$${run%%:*}; label=$${run#*:}; \
+		$(PYTHON_EXE) scripts/power_by_kind.py --masters 8 "hsr_tile $$label=$(BUILD)/signoff/hsr_tile$$suffix/power/instances.tsv" \
+			"hsr_top own cells, $$label=$(BUILD)/signoff/hsr_top$$suffix/power/instances.tsv" || exit 1; \
+		$(PYTHON_EXE) scripts/power_by_kind.py --masters 8 --tile $(BUILD)/signoff/hsr_tile$$suffix/power/instances.tsv \
+			"block, $$label=$(BUILD)/signoff/hsr_top$$suffix/power/instances.tsv" || exit 1; \
+	done
+
 # Each check above failing on purpose: faults in copies of the placed or
 # routed databases, and made-up IR reports whose drops add up too high or
 # whose power comes from the wrong run (a shift bound taken from the run
-# after traffic among them), shift activity that can't be read,
-# and build figures from the wrong run or without a rail's bumps
+# after traffic among them), shift activity that can't be read, power
+# tables that can't be read, and build figures from the wrong run or
+# without a rail's bumps
 test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
 	$(CHECK_ENV) PNR="$(PNR)" TILE_DIR=$(BUILD)/hsr_tile/pnr TOP_DIR=$(BUILD)/hsr_top/pnr OUT=$(CHECKS_OUT)/faults \
 		TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_MAX_LAYER=$(TILE_MAX_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
@@ -75,6 +95,9 @@ test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
 		| grep -q '^FAIL shift hsr_tile: .* has the power of the run .*shift_traffic'
 	for activity in tests/cases/shift_toggles/*.tcl; do \
 		! $(PYTHON_EXE) scripts/shift_toggles.py $$activity || exit 1; \
+	done
+	for table in tests/cases/power_by_kind/*.tsv; do \
+		! $(PYTHON_EXE) scripts/power_by_kind.py "case=$$table" || exit 1; \
 	done
 	for case in tests/cases/signoff_figures/*/; do \
 		! $(PYTHON_EXE) scripts/signoff_figures.py --build $$case --signoff-out $$case/signoff || exit 1; \

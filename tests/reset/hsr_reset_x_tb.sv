@@ -3,8 +3,18 @@
 
 module hsr_reset_x_tb;
 
-  localparam realtime PERIOD = 0.8889;
   localparam int CYCLES = 400;
+
+  // Core clock period, from the build's CORE_PERIOD_PS
+  function automatic realtime core_period();
+    real period_ps;
+    if (!$value$plusargs("core_period_ps=%f", period_ps)) begin
+      $fatal(1, "RESET X FAIL: no +core_period_ps given");
+    end
+    return period_ps / 1000.0;
+  endfunction
+
+  realtime period = core_period();
 
   logic clk = 1'b0;
   logic rst_n;
@@ -27,7 +37,7 @@ module hsr_reset_x_tb;
   int errors = 0;
   int survivors = 0;
 
-  always #(PERIOD / 2) clk = !clk;
+  always #(period / 2) clk = !clk;
 
   // Data is unknown whenever valid is low, so nothing may depend on it then
   hsr_top dut (
@@ -159,7 +169,7 @@ module hsr_reset_x_tb;
 
   // A ready that never rises would hold the traffic forever
   initial begin
-    #(PERIOD * CYCLES * 2);
+    #(period * CYCLES * 2);
     $error("RESET X FAIL: no end after %0d cycles, %0d errors", 2 * CYCLES, errors);
     $finish;
   end
@@ -167,11 +177,11 @@ module hsr_reset_x_tb;
   initial begin
     // Power-up
     rst_n = 1'b0;
-    #(PERIOD / 4);
+    #(period / 4);
     expect_low("power-up");
     repeat (6) @(negedge clk);
     expect_low("in reset");
-    #(PERIOD / 4);
+    #(period / 4);
     rst_n = 1'b1;
     expect_ready("after power-up");
 
@@ -183,9 +193,9 @@ module hsr_reset_x_tb;
       bin(9);
       begin
         repeat (30) @(negedge clk);
-        #(PERIOD / 4);
+        #(period / 4);
         rst_n = 1'b0;
-        #(PERIOD / 8);
+        #(period / 8);
         expect_low("mid-traffic reset");
       end
     join_any
@@ -196,7 +206,7 @@ module hsr_reset_x_tb;
     ret0_data = 'x;
     repeat (4) @(negedge clk);
     expect_low("in reset");
-    #(PERIOD / 4);
+    #(period / 4);
     rst_n = 1'b1;
     expect_ready("after the second reset");
 
@@ -210,7 +220,7 @@ module hsr_reset_x_tb;
     if (errors > 0) begin
       $error("RESET X FAIL: %0d errors", errors);
     end else begin
-      $display("RESET X PASS: controls known throughout, %0d survivors", survivors);
+      $display("RESET X PASS: controls known throughout, %0d survivors, clock %.4f ns", survivors, period);
     end
     $finish;
   end
