@@ -215,6 +215,20 @@ proc check_slvt {level} {
     check {$cells > 0 && $share <= 32.0} [format "%s SLVT share: %.1f%% of %d cells (at most 32%%)" $level $share $cells]
 }
 
+# Placed cells of the level's own, taps, fill and blocks left out
+proc core_cells {} {
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+                || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            continue
+        }
+        incr cells
+    }
+    return $cells
+}
+
 # Scan chains
 # Each chain is traced back from its scan_out port to a scan_in port,
 # through scan flops (SI), lockup latches (D), blocks (scan_in of the same
@@ -592,6 +606,8 @@ if {$stage eq "none"} {
     set supply_layers [supply_pin_layers]
     check {$supply_layers eq "M9"} "top supply pins on [join $supply_layers {, }] (M9, under the bumps)"
     check_slvt top
+    set cells [core_cells]
+    check {$cells > 0 && $cells <= 20000} [format "top placed cells: %d of its own (at most 20,000)" $cells]
     check_top_chains
 }
 

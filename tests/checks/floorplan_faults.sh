@@ -21,6 +21,7 @@ faults=(
   "top_layers top top routing layers"
   "top_supply_pins top top supply pins"
   "slvt top top SLVT share"
+  "top_cells top top placed cells"
   "top_balance top top scan chain balance"
   "crossing top top phase crossings"
   "phase_skip top top phase crossings"

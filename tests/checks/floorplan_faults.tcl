@@ -127,6 +127,21 @@ switch $fault {
     slvt {
         swap_to_slvt 0.4
     }
+    top_cells {
+        # Unplaced buffers up to one over the cap on the top's own cells
+        set cells 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[string match CORE* [$master getType]] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}
+                    && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+                incr cells
+            }
+        }
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+        for {set i $cells} {$i <= 20000} {incr i} {
+            odb::dbInst_create $block $master fault_cell$i
+        }
+    }
     tile_balance {
         # Chain 0 loses two flops: the flop after them takes the scan
         # input of the first.
