@@ -839,6 +839,53 @@ register and the tile register it feeds see one edge. Left at the OR output,
 the top's registers would run a whole tile tree early, with about 300 ps of
 skew and thousands of hold buffers at the fast corner (finding R10).
 
+Clock trees
+~~~~~~~~~~~
+
+Each level's tree is built by the router's tree builder from the loads below,
+with a list of buffer sizes to choose from by load and a skew bound.
+
+.. list-table:: Clock loads
+   :header-rows: 1
+
+   * - Load
+     - Tile
+     - Top
+   * - flops
+     - 5,098
+     - 4,668
+   * - lockup latches
+     - 8
+     - none
+   * - clock gates (ICGx1)
+     - 159
+     - 112
+   * - registers behind a gate
+     - 4,928
+     - 4,400
+   * - registers on the free clock
+     - 178
+     - 268
+   * - other
+     - none
+     - 8 tile clock pins, behind the 4 column OR gates
+
+In the tile, 64 gates hold a sample's interval and state (50 flops each), 64
+a sample's tag (10 each), and 31 more the other units' registers (14 to 120
+each). At the top, each of the 112 gates holds 12 to 120 flops.
+
+A gated branch costs little, because on the workload a sample's gate opens in
+about one cycle in 28. What the tree draws is its always-clocked part: the
+root, the nets to the gates and the registers without a gate, which spans
+the whole tile. So every buffer is sized to its own load from BUFx4, BUFx6f,
+BUFx8 and BUFx12 in LVT, with a BUFx12 at the root. LVT keeps the tile's
+insertion delay where the top's balance expects it. Leaf clusters are the
+builder's own (mostly 9 to 18 sinks). The skew bound is 40 ps in the tile
+and 60 ps at the top, which leaves room for routing under the targets of 80
+and 100 ps. The tile's latency goes into its timing model, from which the top
+balances, so a change in the tile's tree reaches the top's balance point
+without a setting of its own.
+
 Scan enable in shift
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1147,10 +1194,10 @@ toggles about half of them, and a real test shifts whatever its capture left.
 The figure of record is therefore the most that the testbench can make
 toggle: the reset state, shifted right after reset, which toggles 85.4% of a
 tile's flops and 52.9% of the top's in a mean cycle. At the 1.2 GHz grade
-the block then draws 75.9 mW (8.69 mW a tile). After 300 quad pairs of
-traffic the window toggles 53.4% and 37.0% and draws 58.9 mW (6.68 mW a
-tile). Both lie below the hot column's bound of 89.3 mW and above the spread
-workload's 50.8 mW, so the hot column sets the grid.
+the block then draws 68.0 mW (7.82 mW a tile). After 300 quad pairs of
+traffic the window toggles 53.4% and 37.4% and draws 53.1 mW (6.05 mW a
+tile). Both lie below the hot column's bound of 78.3 mW and above the spread
+workload's 44.2 mW, so the hot column sets the grid.
 
 The functional activity comes from two runs. The spread workload brings two quads
 and two returns per cycle over the eight tiles, so each tile is only a quarter
