@@ -88,11 +88,13 @@ test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
 		--func tests/cases/ir_sum/hsr_tile/report.json tests/cases/ir_sum/hsr_top/report.json \
 		--shift tests/cases/ir_sum/hsr_tile-shift/report.json tests/cases/ir_sum/hsr_top-shift/report.json \
 		--hotcolumn tests/cases/ir_sum/hsr_tile-hotcolumn/report.json tests/cases/ir_sum/hsr_top-hotcolumn/report.json
-	$(PYTHON_EXE) scripts/ir_sum.py \
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON_EXE) scripts/ir_sum.py \
 		--func tests/cases/ir_sum_bound/hsr_tile/report.json tests/cases/ir_sum_bound/hsr_top/report.json \
 		--shift tests/cases/ir_sum_bound/hsr_tile-shift/report.json tests/cases/ir_sum_bound/hsr_top-shift/report.json \
 		--hotcolumn tests/cases/ir_sum_bound/hsr_tile-hotcolumn/report.json tests/cases/ir_sum_bound/hsr_top-hotcolumn/report.json \
-		| grep -q '^FAIL shift hsr_tile: .* has the power of the run .*shift_traffic'
+		> $(CHECKS_OUT)/ir_sum_bound.log
+	grep -q '^FAIL shift hsr_tile: .* has the power of the run .*shift_traffic' $(CHECKS_OUT)/ir_sum_bound.log
 	for activity in tests/cases/shift_toggles/*.tcl; do \
 		! $(PYTHON_EXE) scripts/shift_toggles.py $$activity || exit 1; \
 	done
