@@ -167,8 +167,8 @@ netlists. Each register counts with the mean of its early and late arrival.
 The rows "top" hold the top's own registers, and the rows "tiles" the
 registers of the tile copies that the clock reaches, 5,098 in each. Clock
 gates and the lockup latches are left out. Neighbours that launch into the
-block or capture from it should balance their clock to the mean, about 377 ps
-at SS and 216 ps at FF after the ``clk`` pin edge.
+block or capture from it should balance their clock to the mean, about 381 ps
+at SS and 214 ps at FF after the ``clk`` pin edge.
 
 .. list-table:: Clock insertion delay at SS (ps)
    :header-rows: 1
@@ -184,94 +184,95 @@ at SS and 216 ps at FF after the ``clk`` pin edge.
      - ``clk``
      - top
      - 4,670
-     - 352.6
-     - 368.5
-     - 378.6
+     - 371.8
+     - 382.5
+     - 397.8
    * - ``func``
      - ``clk``
      - tiles
      - 40,784
-     - 367.0
-     - 378.1
-     - 386.8
+     - 365.0
+     - 380.6
+     - 399.0
    * - ``capture``
      - ``clk``
      - top
      - 4,670
-     - 352.6
-     - 368.5
-     - 378.6
+     - 371.8
+     - 382.5
+     - 397.8
    * - ``capture``
      - ``clk``
      - tiles
      - 40,784
-     - 367.0
-     - 378.1
-     - 386.8
+     - 365.0
+     - 380.6
+     - 399.0
    * - ``shift``
      - ``scan_clk0``
      - top
      - 989
-     - 293.0
-     - 307.4
-     - 311.6
+     - 317.1
+     - 323.6
+     - 333.1
    * - ``shift``
      - ``scan_clk0``
      - tiles
      - 10,196
-     - 310.9
-     - 319.3
-     - 326.4
+     - 310.3
+     - 321.3
+     - 336.4
    * - ``shift``
      - ``scan_clk1``
      - top
      - 478
-     - 310.8
-     - 318.5
-     - 322.5
-   * - ``shift``
-     - ``scan_clk1``
-     - tiles
-     - 10,196
-     - 312.4
-     - 320.9
+     - 322.8
      - 328.0
+     - 338.3
+   * - ``shift``
+     - ``scan_clk1``
+     - tiles
+     - 10,196
+     - 310.9
+     - 321.7
+     - 336.8
    * - ``shift``
      - ``scan_clk2``
      - top
      - 478
-     - 309.5
-     - 318.0
-     - 321.6
+     - 324.5
+     - 331.8
+     - 339.7
    * - ``shift``
      - ``scan_clk2``
      - tiles
      - 10,196
-     - 313.9
-     - 322.5
-     - 329.8
+     - 314.9
+     - 325.8
+     - 340.9
    * - ``shift``
      - ``scan_clk3``
      - top
      - 2,725
-     - 295.0
-     - 307.8
-     - 314.4
+     - 311.4
+     - 319.4
+     - 332.8
    * - ``shift``
      - ``scan_clk3``
      - tiles
      - 10,196
-     - 310.6
-     - 319.3
-     - 326.6
+     - 309.1
+     - 319.9
+     - 335.0
 
-Reset at SS: every ready and survivor valid is low 706.1 ps after ``rst_n``
+Reset at SS: every ready and survivor valid is low 585.1 ps after ``rst_n``
 falls, the last at ``rast1_ready``.
 
-Column clock gates at SS: ``clk`` rises there 120.2 to 138.3 ps after its
-pin, and ``scan_clk<c>`` falls there 66.5 to 75.9 ps after its own pin.
+Column clock gates at SS: ``clk`` rises there 118.2 to 137.9 ps after its
+pin, and ``scan_clk<c>`` falls there 65.8 to 76.5 ps after its own pin.
 
-From the build of commit 6565a32 (run make-signoff-6565a32).
+From the build of commit 785efa3 (run make-signoff-785efa3); the build of
+the record run, from the same flow, gave the same tables.
 
 .. list-table:: Clock insertion delay at FF (ps)
    :header-rows: 1
@@ -287,94 +288,95 @@ From the build of commit 6565a32 (run make-signoff-6565a32).
      - ``clk``
      - top
      - 4,670
-     - 206.6
-     - 211.8
-     - 221.4
+     - 205.9
+     - 212.9
+     - 224.1
    * - ``func``
      - ``clk``
      - tiles
      - 40,784
-     - 210.3
-     - 216.4
-     - 222.2
+     - 205.7
+     - 214.5
+     - 224.1
    * - ``capture``
      - ``clk``
      - top
      - 4,670
-     - 206.6
-     - 211.8
-     - 221.4
+     - 205.9
+     - 212.9
+     - 224.1
    * - ``capture``
      - ``clk``
      - tiles
      - 40,784
-     - 210.3
-     - 216.4
-     - 222.2
+     - 205.7
+     - 214.5
+     - 224.1
    * - ``shift``
      - ``scan_clk0``
      - top
      - 989
-     - 170.3
-     - 174.8
-     - 178.4
+     - 177.4
+     - 181.9
+     - 187.9
    * - ``shift``
      - ``scan_clk0``
      - tiles
      - 10,196
-     - 176.4
-     - 180.8
-     - 185.7
+     - 173.5
+     - 181.1
+     - 190.0
    * - ``shift``
      - ``scan_clk1``
      - top
      - 478
-     - 180.1
-     - 181.8
-     - 188.2
+     - 178.7
+     - 182.5
+     - 189.9
    * - ``shift``
      - ``scan_clk1``
      - tiles
      - 10,196
-     - 177.1
-     - 181.4
-     - 186.3
+     - 173.4
+     - 180.9
+     - 189.9
    * - ``shift``
      - ``scan_clk2``
      - top
      - 478
-     - 179.9
-     - 181.8
-     - 184.1
+     - 178.9
+     - 183.6
+     - 189.6
    * - ``shift``
      - ``scan_clk2``
      - tiles
      - 10,196
-     - 177.7
-     - 182.2
-     - 187.3
+     - 175.6
+     - 183.1
+     - 192.1
    * - ``shift``
      - ``scan_clk3``
      - top
      - 2,725
-     - 170.4
-     - 174.4
-     - 178.3
+     - 170.9
+     - 176.5
+     - 184.2
    * - ``shift``
      - ``scan_clk3``
      - tiles
      - 10,196
-     - 176.1
-     - 180.6
-     - 185.8
+     - 172.5
+     - 180.1
+     - 189.0
 
-Reset at FF: every ready and survivor valid is low 368.2 ps after ``rst_n``
-falls, the last at ``rast1_ready``.
+Reset at FF: every ready and survivor valid is low 294.2 ps after ``rst_n``
+falls, the last at ``rast0_ready``.
 
-Column clock gates at FF: ``clk`` rises there 67.2 to 78.0 ps after its pin,
-and ``scan_clk<c>`` falls there 35.6 to 40.9 ps after its own pin.
+Column clock gates at FF: ``clk`` rises there 64.4 to 74.9 ps after its pin,
+and ``scan_clk<c>`` falls there 35.3 to 41.2 ps after its own pin.
 
-From the build of commit 6565a32 (run make-signoff-6565a32).
+From the build of commit 785efa3 (run make-signoff-785efa3); the build of
+the record run, from the same flow, gave the same tables.
 
 Column 0 holds the intake at the west end and the reset synchronizer, and
 column 3 the return intake and the merge at the east end, which is why the
@@ -619,38 +621,39 @@ power is not included.
      - Per bump (mA)
      - One tile (mW, mA)
    * - Workload, two quads and two returns per cycle over all tiles
-     - 50.79
-     - 72.6
-     - 4.5
-     - 4.62, 6.6
+     - 44.17
+     - 63.1
+     - 3.9
+     - 4.14, 5.9
    * - Shift, 250 MHz, every clock gate open, reset state (the bound)
-     - 75.85
-     - 108.4
-     - 6.8
-     - 8.69, 12.4
+     - 68.02
+     - 97.2
+     - 6.1
+     - 7.82, 11.2
    * - Shift as above, after 300 quad pairs of traffic
-     - 58.89
-     - 84.1
-     - 5.3
-     - 6.68, 9.5
+     - 53.09
+     - 75.8
+     - 4.7
+     - 6.05, 8.6
    * - Hot column, one quad and one return per cycle into each tile of
        one column
-     - 89.28
-     - 127.5
-     - 8.0
-     - 9.56, 13.7
+     - 78.25
+     - 111.8
+     - 7.0
+     - 8.50, 12.1
 
-From the build of commit 6565a32 (run make-signoff-6565a32).
+From the build of commit 785efa3 (run make-signoff-785efa3).
 
 The block's figures include the tiles. The hot-column run gives all eight
 tiles the power of a busy one although only two are, so its current is a
-bound. At 1.25 times the worst power the block draws 159.4 mA per rail.
+bound. At 1.25 times the worst power the block draws 139.7 mA per rail.
 Every scan flop inverts on its scan path, so shifting the reset state, one
 value along each chain, toggles more flops than any data a test leaves
 behind (85.4% of a tile's flops and 52.9% of the top's in a mean cycle,
-against 53.4% and 37.0% after traffic). That window is the shift figure of
-record, a bound, and the one after traffic is typical. Release 1.0 at
-1.125 GHz drew 44.87 mW in the workload and 80.24 mW in the hot column.
+against 53.4% and 37.4% after traffic). That window is the shift figure of
+record, a bound, and the one after traffic is typical. Release 1.1 drew
+50.79 mW in the workload and 89.28 mW in the hot column at the same clock,
+and release 1.0 at 1.125 GHz 44.87 mW and 80.24 mW.
 
 The limit on static drop is 3% of the rail at 1.25 times the worst power,
 from the bump to any cell. A cell in a tile sees the drop of the top's grid
@@ -668,34 +671,34 @@ at the workload's power, 0.5% in the tile and 1.9% at the top.
      - Hot column
    * - Tile
      - 0.5%
-     - 0.208%, 0.199%
-     - 0.113%, 0.096%
-     - 0.097%, 0.085%
-     - 0.262%, 0.239%
+     - 0.255%, 0.256%
+     - 0.099%, 0.093%
+     - 0.090%, 0.084%
+     - 0.262%, 0.265%
    * - Top, tiles included as loads
      - 1.9%
-     - 1.123%, 1.436%
-     - 0.638%, 0.952%
-     - 0.518%, 0.733%
-     - 1.185%, 1.486%
+     - 0.872%, 1.154%
+     - 0.574%, 0.856%
+     - 0.472%, 0.663%
+     - 0.915%, 1.205%
    * - Sum of the worse rail of each level
      - 2.4%
-     - 1.643%
-     - 1.064%
-     - 0.830%
-     - 1.748%
+     - 1.410%
+     - 0.955%
+     - 0.752%
+     - 1.469%
    * - Sum at 1.25 times
      - 3%
-     - 2.054%
-     - 1.330%
-     - 1.038%
-     - 2.185%
+     - 1.762%
+     - 1.193%
+     - 0.940%
+     - 1.837%
 
-From the build of commit 6565a32 (run make-signoff-6565a32).
+From the build of commit 785efa3 (run make-signoff-785efa3).
 
 Sign-off feeds the block at its bumps as ideal sources, so the drop in the
 package and in the chip's own grid up to the bumps is not in these figures.
-At 1.25 times the hot column's power that leaves 0.81% of the rail for
+At 1.25 times the hot column's power that leaves 1.16% of the rail for
 them.
 
 Layers and keep-outs

@@ -1,6 +1,250 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.2 GHz grade of release 1.1 with a tenth less power:
+the same RTL, outline, die, channels, pins, layers, bumps and period. The
+layout flow changed, and nothing else did. It is built from commit 785efa3 by
+``make signoff`` from a fresh clone with an empty build folder.
+
+.. list-table:: Verdicts
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff`` (whole run, commit 785efa3)
+     - ``signoff run --release`` (same build)
+   * - ``hsr_tile``
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed under the release bars (mutants 30 of 30, control 18 of 20)
+   * - ``hsr_top``
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 31 checks passed under the release bars (mutants 30 of 30, control 20 of 20)
+
+Every power run (workload, shift bound, shift after traffic, hot column) of
+both levels, the IR sum and every own script (floorplan and scan targets,
+insertion and skew, flat timing, scan flush and scan patterns of both
+levels, four-state reset check) passed in the same run, in 1 h 24 min. Its
+final DEFs have the same md5 sums as those of the record run's build.
+
+What changed from 1.1, all in the layout flow:
+
+- Clock trees are built from a list of sizes, BUFx4, BUFx6f, BUFx8 and
+  BUFx12 in LVT with a BUFx12 root, each buffer sized to its load, where
+  release 1.1 used BUFx12 throughout. Behind the clock gates the tile's
+  flops see an edge in about one cycle in 28, so the tree's power lies in
+  its always-clocked part, where a BUFx12 spent twice the energy of the
+  buffer the net needs. The specification's section Clock trees gives the
+  loads.
+- Setup and hold margins are set by stage from measured gaps between the
+  flow's timer and sign-off: the tile keeps 10, 5 and 3 ps of setup after
+  the tree, on global routes and after routing, and 6 ps of hold; the top
+  keeps 20 ps of setup, which flat timing needs at its rasterizer ports,
+  and 3 ps of hold. Hold repair no longer pads ends that meet the margin,
+  and may use the kit's delay cells (HB1xp67 to HB4xp67).
+- Setup repair on the top's global routes changes the cells of failing
+  paths only. In release 1.1 it added 5,246 buffers and resized 5,954 cells
+  for 2 failing endpoints.
+- The tile's ECO recovers power after routing: cells are made smaller or
+  moved to another threshold voltage wherever their paths keep 25 ps of
+  setup slack, lockup latches and port buffers keep their cells, and hold
+  is repaired again with 3 ps more margin, since the changed nets are
+  routed again. The top has no slack to spare and recovers nothing.
+- The route and ECO stages stop when the router leaves violations or its
+  count can't be read. The reset check's simulation runs at the build's
+  ``CORE_PERIOD_PS``. The floorplan check holds the top's own placed cells
+  to 20,000.
+- New scripts: ``scripts/power_by_kind.py`` (``make power-tables``) groups
+  sign-off's per-instance power by cell kind, by the flow stage that made
+  the cell and by master; ``scripts/hold_classes.tcl`` (``make
+  hold-classes``) counts hold buffers by the pins they protect. The power
+  tables fail on a missing file or a line they can't read, as the cases in
+  ``tests/cases/power_by_kind/`` show in ``make test-checks``.
+
+.. list-table:: Workload power by cell kind, mW (cells), release 1.1 and 1.2
+   :header-rows: 1
+
+   * - Kind
+     - Tile, 1.1
+     - Tile, 1.2
+     - Top's own, 1.1
+     - Top's own, 1.2
+   * - scan flops and lockup latches
+     - 1.342 (5,106)
+     - 1.369 (5,106)
+     - 3.219 (4,670)
+     - 3.316 (4,670)
+   * - logic gates
+     - 1.211 (10,907)
+     - 1.135 (10,747)
+     - 1.395 (4,991)
+     - 1.404 (4,992)
+   * - clock tree buffers
+     - 1.161 (516)
+     - 0.877 (523)
+     - 2.319 (430)
+     - 1.841 (564)
+   * - other buffers (input, output, repair)
+     - 0.413 (1,714)
+     - 0.336 (1,875)
+     - 5.575 (8,964)
+     - 3.739 (3,906)
+   * - inverters
+     - 0.323 (4,171)
+     - 0.318 (4,551)
+     - 0.300 (3,658)
+     - 0.509 (3,656)
+   * - clock gates
+     - 0.088 (159)
+     - 0.090 (159)
+     - 0.078 (112)
+     - 0.078 (112)
+   * - hold buffers
+     - 0.081 (2,542)
+     - 0.013 (468)
+     - 0.951 (3,332)
+     - 0.173 (800)
+   * - total
+     - 4.620 (25,115)
+     - 4.139 (23,429)
+     - 13.838 (26,157)
+     - 11.060 (18,700)
+
+The block's workload power fell from 50.79 to 44.17 mW: 3.85 mW from the
+eight tiles and 2.78 mW from the top's own cells.
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Power, workload: tile and block
+     - 4.62 mW, 50.79 mW
+     - 4.14 mW, 44.17 mW
+   * - Power, shift bound: tile and block
+     - 8.69 mW, 75.85 mW
+     - 7.82 mW, 68.02 mW
+   * - Power, shift after traffic: tile and block
+     - 6.68 mW, 58.89 mW
+     - 6.05 mW, 53.09 mW
+   * - Power, hot column: tile and block
+     - 9.56 mW, 89.28 mW
+     - 8.50 mW, 78.25 mW
+   * - Placed cells, tile and top's own
+     - 25,115 and 26,157
+     - 23,429 and 18,700
+   * - Cell area, tile and top's own
+     - 4,130.9 and 3,661.8 um2
+     - 3,801.9 and 2,986.6 um2
+   * - Hold buffers, tile and top: scan hops, flop data, other
+     - 1,967, 517, 58 and 1,154, 1,633, 541
+     - 252, 164, 52 and 48, 462, 290
+   * - Clock tree buffers, tile and top
+     - 516 and 430, all BUFx12
+     - 523 and 564
+   * - Worst setup slack, tile and top (sign-off)
+     - +32.2 ps, +27.6 ps
+     - +26.1 ps, +28.9 ps
+   * - Worst hold slack, tile and top
+     - +14.7 ps, +10.6 ps
+     - +6.6 ps, +1.6 ps
+   * - Flat timing, setup and hold
+     - +11.9 ps, +11.3 ps
+     - +19.0 ps, +3.2 ps
+   * - Insertion and skew, tile and hierarchy (SS)
+     - 220.7 and 15.4 ps, 386.8 and 34.2 ps
+     - 231.1 and 25.9 ps, 399.0 and 34.0 ps
+   * - SLVT share, tile and top
+     - 2.4%, 0.1%
+     - 14.6%, 0.1%
+   * - IR sum at 1.25 times, workload, shift bound, hot column
+     - 2.054%, 1.330%, 2.185%
+     - 1.762%, 1.193%, 1.837%
+
+Worst slack by mode and corner in release 1.2, setup then hold (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``hsr_tile`` SS
+     - ``hsr_tile`` TT
+     - ``hsr_tile`` FF
+     - ``hsr_top`` SS
+     - ``hsr_top`` TT
+     - ``hsr_top`` FF
+   * - ``func``
+     - +26.1, +27.1
+     - +235.6, +16.1
+     - +297.9, +6.6
+     - +28.9, +15.4
+     - +138.6, +9.1
+     - +194.7, +1.6
+   * - ``capture``
+     - +26.1, +27.1
+     -
+     - +297.9, +6.6
+     - +28.9, +15.4
+     -
+     - +194.7, +1.6
+   * - ``shift``
+     - +45.3, +27.1
+     -
+     - +190.9, +6.6
+     - +209.5, +15.4
+     -
+     - +411.8, +2.6
+
+Sign-off times ``capture`` and ``shift`` at SS and FF only. Hold at the top
+is thinner than in 1.1 by design: the margins now cover the measured gaps
+and no more. The top's worst hold, +1.6 ps at FF, is ``scan_in[1]`` to an
+intake flop, where the flow's timer read +3.2 ps.
+
+The tile's ECO at this release: setup repair changed nothing; power
+recovery made 2,592 Vt swaps and resized 3,267 cells; 7 port cells went
+back to their masters; hold repair added 119 buffers and resized 5 cells;
+12,141 nets were routed again. The top's ECO swapped one cell's Vt and added
+4 hold buffers.
+
+What was run:
+
+- ``make -j4 signoff`` with ``SIGNOFF_RECORD=--record`` on the closed build
+  (flow of commit 736cf1b), which passed every level, power run and own
+  script in 82 min and renewed ``runs/signoff.csv`` (commit 785efa3).
+- ``make -j4 signoff`` from a fresh clone of commit 785efa3 with an empty
+  build folder (run make-signoff-785efa3).
+- ``signoff run --release`` on ``hsr_tile`` and ``hsr_top`` on that build
+  (run release-785efa3).
+- ``make handoff``, ``make handoff-test`` and ``make clock-insertion`` on
+  that build: SDC check 14 of 14, manifest of 38 files, every bad input of
+  the SDC check failed it, and the insertion tables equal those of the
+  record run's build (run handoff-785efa3).
+- ``make test-checks`` on the record run's build, which passed once its
+  shift-bound case was mended (see below).
+- The test command of CI (``.ci/run``) on a fresh clone of commit b4f10e2
+  with an empty HOME: 6 passed, 0 failed, in 6 min 51 s.
+- Power of each trial layout with ``signoff run ... --only power``, listed
+  in the record Power and area recovery at 1.2 GHz.
+
+What was not run: ``make model`` (the ordering models do not depend on the
+layout). The clock trees were not given their own trunk or placement of the
+clock gates: 108 always-clocked buffers still draw 0.72 of the tile tree's
+0.88 mW, most of it in the wires and pins they drive.
+
+Found and mended on the way: ``make test-checks`` had failed since its
+shift-bound IR case was added (commit f584649), because the case piped the
+IR sum's expected failing exit into grep under pipefail. It now checks the
+exit and the message apart, and the target passes.
+
+Open: the items of release 1.0.1 below stand. The scan chains keep their
+order by location; the hop hold buffers fell with the margin and the
+padding, and the chain order was not changed. Power recovery keeps all of
+its changes or none, and the setting that kept them (25 ps) was found on
+this build's routed tile; a change upstream can make the step take its
+changes back, which the tile's power would show as about 0.1 mW more.
+
 Release 1.1
 -----------
 

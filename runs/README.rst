@@ -363,7 +363,208 @@ the file named in the last column.
      -
      - ``speed_grade.rst``
 
-Cell areas of sign-off runs are sign-off's ``cell_area_um2``.
+   * - e1
+     - flow trials on 1acffb8, not committed
+     - hsr_tile
+     - final, tree of BUFx4 to BUFx12, hold margin 6 ps without padding; 4.260 mW
+     - +20.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,993
+     - ``power_recovery.rst``
+   * - e2
+     - flow trials on 1acffb8, not committed
+     - hsr_tile
+     - final, as e1 with an RVT tree; 4.327 mW
+     - +17.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,980
+     - ``power_recovery.rst``
+   * - e3
+     - flow trials on 1acffb8, not committed
+     - hsr_tile
+     - final, as e1 with the BUFx12 tree; 4.467 mW
+     - +25.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 3,896
+     - ``power_recovery.rst``
+   * - e4
+     - flow trials on 1acffb8, not committed
+     - hsr_tile
+     - final, e1 with delay cells for hold and setup margins 10, 5, 3 ps; 4.218 mW
+     - +15.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,942
+     - ``power_recovery.rst``
+   * - e5
+     - flow trials on 1acffb8, not committed
+     - hsr_tile
+     - final, BUFx12 tree, recovery at 3 ps: the routed result missed
+     - -8.1
+     - -517.7
+     - +6.7
+     - 0
+     - 0
+     - 3,908
+     - ``power_recovery.rst``
+   * - e7
+     - flow trials on 1acffb8, not committed
+     - hsr_tile
+     - final, tree without BUFx12; 4.227 mW
+     - +8.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,809
+     - ``power_recovery.rst``
+   * - r1
+     - flow trials on 1acffb8, not committed
+     - hsr_tile
+     - ECO and final, recovery at 20 ps; 4.122 mW
+     - +16.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,820
+     - ``power_recovery.rst``
+   * - r4
+     - flow trials on 1acffb8, not committed
+     - hsr_tile
+     - ECO and final, recovery at 25 ps; 4.125 mW
+     - +20.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 3,822
+     - ``power_recovery.rst``
+   * - full1
+     - flow trials on 1acffb8, not committed
+     - hsr_tile
+     - final, whole flow, recovery at 20 ps with SLVT delay cells; 4.113 mW
+     - +14.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,829
+     - ``power_recovery.rst``
+   * - q3
+     - flow trials on 1acffb8, not committed
+     - hsr_tile
+     - ECO and final, delay cells barred, recovery at 25 ps; 4.139 mW
+     - +16.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,831
+     - ``power_recovery.rst``
+   * - t1
+     - flow trials on 1acffb8, not committed, release 1.1 tile views
+     - hsr_top
+     - final, tree of BUFx4 to BUFx12, hold margin 3 ps, failing paths only on global routes; own 11.48 mW
+     - +20.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 3,144
+     - ``power_recovery.rst``
+   * - t2
+     - flow trials on 1acffb8, not committed, release 1.1 tile views
+     - hsr_top
+     - final, as t1 with the BUFx12 tree; own 11.98 mW
+     - +28.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,161
+     - ``power_recovery.rst``
+   * - t3
+     - flow trials on 1acffb8, not committed, release 1.1 tile views
+     - hsr_top
+     - final, t1 with delay cells for hold; own 10.87 mW
+     - +21.9
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 3,065
+     - ``power_recovery.rst``
+   * - full2
+     - 736cf1b less its port-cell restore, not committed
+     - both
+     - final; the top missed on the tile's scan outputs, whose lockup latches recovery had shrunk
+     - +16.9 / -17.9
+     - 0 / -67.6
+     - +8.2 / +4.1
+     - 0
+     - 0
+     - 3,831 / 3,127
+     - ``power_recovery.rst``
+   * - record-736cf1b
+     - 736cf1b (b4f10e2 changed the floorplan check only)
+     - both
+     - ``make signoff`` with ``--record``, tile PASS, top PASS, every power run and own script passed; 4.139 and 44.17 mW
+     - +26.1 / +28.9
+     - 0
+     - +6.6 / +1.6
+     - 
+     - 0
+     - 3,802 / 2,987
+     - ``power_recovery.rst``
+   * - make-signoff-785efa3
+     - 785efa3, fresh clone, empty build
+     - both
+     - ``make signoff``, tile PASS (29), top PASS (31), every power run and own script passed, 1 h 24 min; DEFs with the same md5 sums as record-736cf1b
+     - +26.1 / +28.9
+     - 0
+     - +6.6 / +1.6
+     - 
+     - 0
+     - 3,802 / 2,987
+     - ``power_recovery.rst``
+   * - release-785efa3
+     - 785efa3, build of make-signoff-785efa3
+     - both
+     - ``signoff run --release``, tile PASS (mutants 30 of 30, control 18 of 20), top PASS (30 of 30, 20 of 20)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_recovery.rst``
+   * - handoff-785efa3
+     - 785efa3, build of make-signoff-785efa3
+     - both
+     - ``make handoff`` (SDC check 14 of 14, manifest of 38 files), ``make handoff-test`` and ``make clock-insertion`` (tables equal to the record build's) passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_recovery.rst``
+Cell areas of sign-off runs are sign-off's ``cell_area_um2``; those of flow
+runs are the final report's cells and taps. The power of a trial run is
+sign-off's on its finished layout (``--only power``), the tile's own or the
+top's own cells.
 
 RTL freeze
 ----------
@@ -374,5 +575,5 @@ b9f915c passed on it. From here on an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit and in a record here.
 At freeze the tile's outline is 77.76 x 77.76 um and the die 364.608 x
 196.560 um. ``signoff.csv`` holds the figures of both whole runs of
-record-1e71033 at the 1.2 GHz grade, written by ``--record``; until then it
-held those of the whole runs at b9f915c.
+record-736cf1b at release 1.2, written by ``--record``; before that it held
+those of record-1e71033 and, earlier, of the whole runs at b9f915c.

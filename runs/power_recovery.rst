@@ -685,3 +685,22 @@ tile's share of the limit is 0.5%.
 
 Not run here: ``make model``, and the recovery's outcome was not tried on
 other seeds or placements.
+
+Clean rebuild
+-------------
+
+``make -j4 signoff`` from a fresh clone of commit 785efa3, with ``build/`` a
+link to an empty folder (run make-signoff-785efa3), rebuilt both levels to
+final DEFs with the same md5 sums as the record run's and passed every level
+(``hsr_tile`` 29 checks, ``hsr_top`` 31, the record check included), every
+power run, the IR sum and every own script in 1 h 24 min. ``signoff run
+--release`` on the same build passed both levels (release-785efa3), and
+``make handoff`` and ``make handoff-test`` passed (handoff-785efa3):
+
+.. code-block:: text
+
+   SIGNOFF PASS hsr_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS hsr_top: 31 passed; not applicable: frozen, antenna, faults
+   make signoff: every level and script passed
+   SDC CHECK PASS: 14 of 14 cases agree
+   Wrote build/handoff/MANIFEST.json: 38 files at 785efa350ae4
