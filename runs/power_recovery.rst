@@ -184,13 +184,14 @@ Of the tile's 2,542 hold buffers, 1,967 sat on scan hops (a flop's SI pin)
 and 517 on flop data pins. A scan hop between neighbouring flops clears hold
 at FF by a few picoseconds. The flow asked for 15 ps of margin, and the
 router's hold repair also padded, beyond the margin, every end that met it
-narrowly (RSZ-9495: 1,418 ends in the top's ECO alone).
+narrowly (1,418 ends in the top's ECO alone, by the router's message named
+in ``tools/README.rst``).
 
 At the top, setup repair on the global routes found 2 failing endpoints and
 changed 11,200 cells (5,246 new buffers, 5,954 resized), most of them on
-paths that met (RSZ-9969). These buffers drew 2.87 mW. The top's 3,332 hold
-buffers drew 0.95 mW, since they sit on crossbar and queue data that toggles
-every cycle.
+paths that met, as the router's own note said. The top's 8,964 buffers
+outside the tree and hold repair drew 5.58 mW, and its 3,332 hold buffers
+0.95 mW, since they sit on crossbar and queue data that toggles every cycle.
 
 Hold buffers by the pins they protect, from ``make hold-classes`` on the
 final layouts:
@@ -392,7 +393,8 @@ to 12.3 ps, against 14.7 ps in the tile). The tile now keeps 6 ps of hold
 and 10, 5 and 3 ps of setup after the tree, on global routes and after
 routing. The top keeps 20 ps of setup at every stage, because flat timing
 reads its rasterizer port paths about 16 ps worse than the top alone, and
-3 ps of hold. Without the padding beyond the margin (``-hold_missed_only``),
+3 ps of hold. Without the padding beyond the margin (an option of the
+router's, in ``tools/pnr.mk``),
 the tile's scan hops need a buffer only where a hop truly misses.
 
 The kit's delay cells (HB1xp67 to HB4xp67), which the flow had barred with
@@ -407,7 +409,7 @@ Power recovery
 (e4 4.218 against r1 4.122) by downsizing cells and moving them to SLVT
 where that kept the slack (SLVT 2.7% before, 14.6% after, against the
 limit of 32%). It is erratic: a run keeps all of its changes or takes them
-all back (RSZ-9930), and on one routed database it kept them at a margin of
+all back, and on one routed database it kept them at a margin of
 25 ps and took them back at 15, 20 and 30 ps. Recovery at the tree stage and
 on global routes changed nothing in any run and was left out. The cells it
 changes are placed and routed again: in one trial (e5) the recovery's own
