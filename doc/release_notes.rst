@@ -223,8 +223,9 @@ What was run:
   record run's build (run handoff-785efa3).
 - ``make test-checks`` on the record run's build, which passed once its
   shift-bound case was mended (see below).
-- The test command of CI (``.ci/run``) on a fresh clone of commit b4f10e2
-  with an empty HOME: 6 passed, 0 failed, in 6 min 51 s.
+- The test command of CI (``.ci/run``) on fresh clones of commits b4f10e2
+  and 0402ff4 with an empty HOME: 6 passed, 0 failed, in 6 min 51 s and
+  6 min 23 s.
 - Power of each trial layout with ``signoff run ... --only power``, listed
   in the record Power and area recovery at 1.2 GHz.
 
