@@ -47,13 +47,18 @@ comma := ,
 space := $() $()
 
 # Synthesis
-# $(call synthesis,LEVEL,RTL,RESET,BLACKBOXES) defines the netlist
-# $(BUILD)/LEVEL/synth/LEVEL.v and its reports.
+# $(call synthesis,LEVEL,RTL,RESET,BLACKBOXES[,FOLDER]) defines the netlist
+# FOLDER/LEVEL.v and its reports, FOLDER being $(BUILD)/LEVEL/synth unless
+# given.
 define synthesis
-$$(BUILD)/$(1)/synth/inputs.md5: FORCE
+$(call synthesis_in,$(1),$(2),$(3),$(4),$(if $(5),$(5),$$(BUILD)/$(1)/synth))
+endef
+
+define synthesis_in
+$(5)/inputs.md5: FORCE
 	$$(call content_stamp,$$@,$(2) constraints/$(1).sdc tools/synth.tcl $$(SS_LIBS),$$(shell $$(SYNTH) --version) $(3) $(4) CORE_PERIOD_PS=$$(CORE_PERIOD_PS))
 
-$$(BUILD)/$(1)/synth/$(1).v: $$(BUILD)/$(1)/synth/inputs.md5
+$(5)/$(1).v: $(5)/inputs.md5
 	rm -rf $$(@D)/stages
 	@echo "synthesis of $(1), log in $$(@D)/synth.log"
 	@SYNTH_TOP=$(1) SYNTH_RESET=$(3) SYNTH_BLACKBOX='$(4)' SYNTH_RTL='$(2)' \
@@ -66,6 +71,12 @@ endef
 
 $(eval $(call synthesis,hsr_tile,$(TILE_RTL),rst,))
 $(eval $(call synthesis,hsr_top,$(TOP_RTL),rst_n,hsr_tile))
+
+# The ECO's patched RTL, which its sign-off compares with the ECO's layout
+.PHONY: synth-eco
+synth-eco: $(ECO)/synth/hsr_top.v
+$(eval $(call synthesis,hsr_top,$(addprefix $(ECO)/,$(TOP_RTL)),rst_n,hsr_tile,$(ECO)/synth))
+$(ECO)/synth/inputs.md5: $(ECO)/sources.md5
 
 # Equivalence of a tile netlist with its RTL
 # The checker refuses a path through a symbolic link and inputs in its
