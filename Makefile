@@ -11,6 +11,10 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# Metal-only ECO of the top, built from the top's final database
+ECO_NAME ?= prebin
+ECO := $(BUILD)/eco/$(ECO_NAME)
+
 -include tools/tools.mk
 -include tools/pnr.mk
 -include models/model.mk
@@ -105,6 +109,13 @@ TILE_SDC ?= constraints/hsr_tile.sdc
 TOP_SDC ?= constraints/hsr_top.sdc
 TILE_VIEWS := $(TILE)/abstract/hsr_tile.lef $(TILE)/abstract/hsr_tile_ss.lib $(TILE)/abstract/hsr_tile_ff.lib \
 	$(TILE)/abstract/hsr_tile_tt.lib
+# The top is laid out against views of the tile written before its spares
+# go in, which equal the finished tile's but for the spares' area and the
+# few routes that the router moved beside them. This keeps every stage of
+# the top before its own spares as it was without them. Sign-off, the GDS
+# and the hand-off read the finished tile's views.
+TILE_LAYOUT_VIEWS := $(TILE)/layout_views/hsr_tile.lef $(TILE)/layout_views/hsr_tile_ss.lib \
+	$(TILE)/layout_views/hsr_tile_ff.lib $(TILE)/layout_views/hsr_tile_tt.lib
 TOP_VIEWS := $(TOP)/abstract/hsr_top.lef $(TOP)/abstract/hsr_top_ss.lib $(TOP)/abstract/hsr_top_ff.lib \
 	$(TOP)/abstract/hsr_top_tt.lib
 TILE_GDS := $(TILE)/gds/hsr_tile.gds
@@ -131,12 +142,14 @@ TOP_ENV = $(STAGE_ENV) DESIGN=hsr_top SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST)
 	GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_RECOVERY_MARGIN=$(TOP_ECO_RECOVERY_MARGIN) \
 	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	POWER_RECOVERY=$(TOP_POWER_RECOVERY) \
-	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) MACRO_LIBS_SS=$(word 2,$(TILE_VIEWS)) MACRO_LIBS_FF=$(word 3,$(TILE_VIEWS)) \
-	MACRO_LIBS_TT=$(word 4,$(TILE_VIEWS))
+	MACRO_LEFS=$(word 1,$(TILE_LAYOUT_VIEWS)) MACRO_LIBS_SS=$(word 2,$(TILE_LAYOUT_VIEWS)) \
+	MACRO_LIBS_FF=$(word 3,$(TILE_LAYOUT_VIEWS)) MACRO_LIBS_TT=$(word 4,$(TILE_LAYOUT_VIEWS))
+FINAL_TILE_VIEWS_ENV = MACRO_LEFS=$(word 1,$(TILE_VIEWS)) MACRO_LIBS_SS=$(word 2,$(TILE_VIEWS)) \
+	MACRO_LIBS_FF=$(word 3,$(TILE_VIEWS)) MACRO_LIBS_TT=$(word 4,$(TILE_VIEWS))
 GDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile gds-tile abstract-tile
-.PHONY: floorplan-top scan-top pdn-top gpl-top stitch-top place-top cts-top grt-top route-top eco-top final-top gds-top abstract-top
+.PHONY: floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile cts-tile grt-tile route-tile eco-tile spares-tile final-tile gds-tile abstract-tile
+.PHONY: floorplan-top scan-top pdn-top gpl-top stitch-top place-top cts-top grt-top route-top eco-top spares-top final-top gds-top abstract-top
 .PHONY: ci-flow check-floorplan check-floorplan-tile picture-tile picture-top chains signoff clean FORCE
 FORCE:
 
@@ -150,6 +163,7 @@ cts-tile: $(TILE)/pnr/6_cts.odb
 grt-tile: $(TILE)/pnr/7_grt.odb
 route-tile: $(TILE)/pnr/8_route.odb
 eco-tile: $(TILE)/pnr/8_eco.odb
+spares-tile: $(TILE)/pnr/8_spares.odb
 final-tile: $(TILE)/pnr/9_final.odb
 gds-tile: $(TILE_GDS)
 abstract-tile: $(TILE_VIEWS)
@@ -164,6 +178,7 @@ cts-top: $(TOP)/pnr/6_cts.odb
 grt-top: $(TOP)/pnr/7_grt.odb
 route-top: $(TOP)/pnr/8_route.odb
 eco-top: $(TOP)/pnr/8_eco.odb
+spares-top: $(TOP)/pnr/8_spares.odb
 final-top: $(TOP)/pnr/9_final.odb
 gds-top: $(TOP_GDS)
 abstract-top: $(TOP_VIEWS)
@@ -229,7 +244,11 @@ $(eval $(call stamp,$(TILE)/pnr/8_eco,$(TILE)/pnr/8_route.odb $(TILE_SDC) $(COMM
 $(TILE)/pnr/8_eco.odb: $(TILE)/pnr/8_eco.md5
 	$(call run,$(TILE),$(TILE_ENV),flow/eco.tcl,8_eco)
 
-$(eval $(call stamp,$(TILE)/pnr/9_final,$(TILE)/pnr/8_eco.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TILE_ENV)))
+$(eval $(call stamp,$(TILE)/pnr/8_spares,$(TILE)/pnr/8_eco.odb $(COMMON_SCRIPTS) flow/spares.tcl,$(TILE_ENV)))
+$(TILE)/pnr/8_spares.odb: $(TILE)/pnr/8_spares.md5
+	$(call run,$(TILE),$(TILE_ENV),flow/spares.tcl,8_spares)
+
+$(eval $(call stamp,$(TILE)/pnr/9_final,$(TILE)/pnr/8_spares.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TILE_ENV)))
 $(TILE)/pnr/9_final.odb $(TILE)/pnr/9_final.def $(TILE)/pnr/9_final.v &: $(TILE)/pnr/9_final.md5
 	$(call run,$(TILE),$(TILE_ENV),flow/finish.tcl,9_final)
 
@@ -240,55 +259,68 @@ $(TILE_GDS): $(TILE)/gds/inputs.md5
 # Block views of the routed tile, one corner a session
 $(eval $(call stamp,$(TILE)/abstract/views,$(TILE)/pnr/9_final.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/abstract.tcl,$(TILE_ENV)))
 $(TILE)/abstract/hsr_tile.lef $(TILE)/abstract/hsr_tile_ss.lib &: $(TILE)/abstract/views.md5
-	$(call run,$(TILE),$(TILE_ENV) CORNERS=ss VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,11_abstract_ss)
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=ss VIEWS_DIR=$(TILE)/abstract VIEWS_STAGE=9_final,flow/abstract.tcl,11_abstract_ss)
 $(TILE)/abstract/hsr_tile_ff.lib: $(TILE)/abstract/views.md5
-	$(call run,$(TILE),$(TILE_ENV) CORNERS=ff VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,11_abstract_ff)
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=ff VIEWS_DIR=$(TILE)/abstract VIEWS_STAGE=9_final,flow/abstract.tcl,11_abstract_ff)
 $(TILE)/abstract/hsr_tile_tt.lib: $(TILE)/abstract/views.md5
-	$(call run,$(TILE),$(TILE_ENV) CORNERS=tt VIEWS_DIR=$(TILE)/abstract,flow/abstract.tcl,11_abstract_tt)
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=tt VIEWS_DIR=$(TILE)/abstract VIEWS_STAGE=9_final,flow/abstract.tcl,11_abstract_tt)
+
+# Views of the tile before its spares, for the top's layout
+$(eval $(call stamp,$(TILE)/layout_views/views,$(TILE)/pnr/8_eco.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/abstract.tcl,$(TILE_ENV)))
+$(TILE)/layout_views/hsr_tile.lef $(TILE)/layout_views/hsr_tile_ss.lib &: $(TILE)/layout_views/views.md5
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=ss VIEWS_DIR=$(TILE)/layout_views VIEWS_STAGE=8_eco,flow/abstract.tcl,11_layout_views_ss)
+$(TILE)/layout_views/hsr_tile_ff.lib: $(TILE)/layout_views/views.md5
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=ff VIEWS_DIR=$(TILE)/layout_views VIEWS_STAGE=8_eco,flow/abstract.tcl,11_layout_views_ff)
+$(TILE)/layout_views/hsr_tile_tt.lib: $(TILE)/layout_views/views.md5
+	$(call run,$(TILE),$(TILE_ENV) CORNERS=tt VIEWS_DIR=$(TILE)/layout_views VIEWS_STAGE=8_eco,flow/abstract.tcl,11_layout_views_tt)
 
 # Top stages
 # Every stage times the tiles by their views, so each depends on them.
-$(eval $(call stamp,$(TOP)/pnr/1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/top_floorplan.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/top_floorplan.tcl,$(TOP_ENV)))
 $(TOP)/pnr/1_floorplan.odb: $(TOP)/pnr/1_floorplan.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/top_floorplan.tcl,1_floorplan)
 
-$(eval $(call stamp,$(TOP)/pnr/2_scan,$(TOP)/pnr/1_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/scan_swap.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/2_scan,$(TOP)/pnr/1_floorplan.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/scan_swap.tcl,$(TOP_ENV)))
 $(TOP)/pnr/2_scan.odb: $(TOP)/pnr/2_scan.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/scan_swap.tcl,2_scan)
 
-$(eval $(call stamp,$(TOP)/pnr/3_pdn,$(TOP)/pnr/2_scan.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/top_pdn.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/3_pdn,$(TOP)/pnr/2_scan.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/top_pdn.tcl,$(TOP_ENV)))
 $(TOP)/pnr/3_pdn.odb: $(TOP)/pnr/3_pdn.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/top_pdn.tcl,3_pdn)
 
-$(eval $(call stamp,$(TOP)/pnr/4_gpl,$(TOP)/pnr/3_pdn.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/4_gpl,$(TOP)/pnr/3_pdn.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/4_gpl.odb: $(TOP)/pnr/4_gpl.md5
 	$(call run,$(TOP),$(TOP_ENV) PLACE_STEP=global,flow/place.tcl,4_gpl)
 
-$(eval $(call stamp,$(TOP)/pnr/4_stitch,$(TOP)/pnr/4_gpl.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/scan_stitch.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/4_stitch,$(TOP)/pnr/4_gpl.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/scan_stitch.tcl,$(TOP_ENV)))
 $(TOP)/pnr/4_stitch.odb: $(TOP)/pnr/4_stitch.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/scan_stitch.tcl,4_stitch)
 
-$(eval $(call stamp,$(TOP)/pnr/5_place,$(TOP)/pnr/4_stitch.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/5_place,$(TOP)/pnr/4_stitch.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/5_place.odb: $(TOP)/pnr/5_place.md5
 	$(call run,$(TOP),$(TOP_ENV) PLACE_STEP=detailed,flow/place.tcl,5_place)
 
-$(eval $(call stamp,$(TOP)/pnr/6_cts,$(TOP)/pnr/5_place.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/cts.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/6_cts,$(TOP)/pnr/5_place.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/cts.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/6_cts.odb: $(TOP)/pnr/6_cts.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/cts.tcl,6_cts)
 
-$(eval $(call stamp,$(TOP)/pnr/7_grt,$(TOP)/pnr/6_cts.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/7_grt,$(TOP)/pnr/6_cts.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/7_grt.odb: $(TOP)/pnr/7_grt.md5
 	$(call run,$(TOP),$(TOP_ENV) ROUTE_STEP=global,flow/route.tcl,7_grt)
 
-$(eval $(call stamp,$(TOP)/pnr/8_route,$(TOP)/pnr/7_grt.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/8_route,$(TOP)/pnr/7_grt.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/route.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/8_route.odb: $(TOP)/pnr/8_route.md5
 	$(call run,$(TOP),$(TOP_ENV) ROUTE_STEP=detailed,flow/route.tcl,8_route)
 
-$(eval $(call stamp,$(TOP)/pnr/8_eco,$(TOP)/pnr/8_route.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/eco.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/8_eco,$(TOP)/pnr/8_route.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/eco.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/8_eco.odb: $(TOP)/pnr/8_eco.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/eco.tcl,8_eco)
 
-$(eval $(call stamp,$(TOP)/pnr/9_final,$(TOP)/pnr/8_eco.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TOP_ENV)))
+$(eval $(call stamp,$(TOP)/pnr/8_spares,$(TOP)/pnr/8_eco.odb $(COMMON_SCRIPTS) flow/spares.tcl,$(TOP_ENV)))
+$(TOP)/pnr/8_spares.odb: $(TOP)/pnr/8_spares.md5
+	$(call run,$(TOP),$(TOP_ENV),flow/spares.tcl,8_spares)
+
+$(eval $(call stamp,$(TOP)/pnr/9_final,$(TOP)/pnr/8_spares.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/9_final.odb $(TOP)/pnr/9_final.def $(TOP)/pnr/9_final.v &: $(TOP)/pnr/9_final.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/finish.tcl,9_final)
 
@@ -301,11 +333,11 @@ $(TOP_GDS): $(TOP)/gds/inputs.md5
 # Block views of the routed top, for the parent that holds it
 $(eval $(call stamp,$(TOP)/abstract/views,$(TOP)/pnr/9_final.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/abstract.tcl,$(TOP_ENV)))
 $(TOP)/abstract/hsr_top.lef $(TOP)/abstract/hsr_top_ss.lib &: $(TOP)/abstract/views.md5
-	$(call run,$(TOP),$(TOP_ENV) CORNERS=ss VIEWS_DIR=$(TOP)/abstract,flow/abstract.tcl,11_abstract_ss)
+	$(call run,$(TOP),$(TOP_ENV) $(FINAL_TILE_VIEWS_ENV) CORNERS=ss VIEWS_DIR=$(TOP)/abstract VIEWS_STAGE=9_final,flow/abstract.tcl,11_abstract_ss)
 $(TOP)/abstract/hsr_top_ff.lib: $(TOP)/abstract/views.md5
-	$(call run,$(TOP),$(TOP_ENV) CORNERS=ff VIEWS_DIR=$(TOP)/abstract,flow/abstract.tcl,11_abstract_ff)
+	$(call run,$(TOP),$(TOP_ENV) $(FINAL_TILE_VIEWS_ENV) CORNERS=ff VIEWS_DIR=$(TOP)/abstract VIEWS_STAGE=9_final,flow/abstract.tcl,11_abstract_ff)
 $(TOP)/abstract/hsr_top_tt.lib: $(TOP)/abstract/views.md5
-	$(call run,$(TOP),$(TOP_ENV) CORNERS=tt VIEWS_DIR=$(TOP)/abstract,flow/abstract.tcl,11_abstract_tt)
+	$(call run,$(TOP),$(TOP_ENV) $(FINAL_TILE_VIEWS_ENV) CORNERS=tt VIEWS_DIR=$(TOP)/abstract VIEWS_STAGE=9_final,flow/abstract.tcl,11_abstract_tt)
 
 # Continuous integration
 # The tile through global placement, whose checks fail the run, and scan
@@ -441,4 +473,5 @@ signoff: $(foreach name,$(SIGNOFF_RUNS) check-ir-sum scripts,$(SIGNOFF_OUT)/$(na
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/checks
 
+-include eco/eco.mk
 -include handoff.mk

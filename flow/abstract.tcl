@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(CORNERS)
 set views $::env(VIEWS_DIR)
+set source_stage $::env(VIEWS_STAGE)
 file mkdir $views
-read_db $results/9_final.odb
+read_db $results/$source_stage.odb
 
 # Constraints
 # Port drivers are left out while the constraints are read, because the
@@ -19,7 +20,7 @@ set ::clock_tree_built 1
 set model_mode [expr {$design eq "hsr_top" ? "func" : "shift"}]
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
-read_modes $model_mode [list read_spef $results/9_final.spef]
+read_modes $model_mode [list read_spef $results/$source_stage.spef]
 rename set_driving_cell ""
 rename set_driving_cell_of_sdc set_driving_cell
 

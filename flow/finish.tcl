@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint 8_eco {func shift} [list read_spef $results/8_eco.spef]
+load_checkpoint 8_spares {func shift} [list read_spef $results/8_spares.spef]
 
 # Fill
 filler_placement $::env(FILL_CELLS)
