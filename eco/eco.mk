@@ -1,0 +1,54 @@
+# Metal-only ECO of the top: sources, layout and views of the variant
+
+ECO_PATCHES := $(wildcard eco/$(ECO_NAME)/*.patch)
+
+# Patched sources
+# The RTL, the reference model and the bench are copied into the build and
+# patched there, so that rtl/, model/ and tb/ stay those of the base.
+.PHONY: eco-sources eco-layout eco-gds eco-chains
+eco-sources: $(ECO)/sources.md5
+
+$(ECO)/sources.md5: $(wildcard rtl/*.sv model/*.sv tb/*.sv) $(ECO_PATCHES)
+	@rm -rf $(ECO)/rtl $(ECO)/model $(ECO)/tb
+	@mkdir -p $(ECO)
+	cp -r rtl model tb $(ECO)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO) -p1 < $$patch || exit 1; done
+	find $(ECO)/rtl $(ECO)/model $(ECO)/tb -name '*.orig' -delete
+	( cd $(ECO) && md5sum rtl/*.sv model/*.sv tb/*.sv ) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Layout
+# The ECO connects spares of the base's final database and routes the nets
+# it changed. It times the tiles by the finished tile's views.
+# Guides of the changed nets stay on M4 and below. The router still used
+# M5 and M6 to reach some pins of long nets, so the sign-off's list of
+# unchanged layers starts at V6.
+ECO_MAX_LAYER ?= M4
+ECO_ENV = $(TOP_ENV) $(FINAL_TILE_VIEWS_ENV) RESULTS_DIR=$(ECO)/pnr REPORTS_DIR=$(ECO)/reports \
+	ECO_BASE_DB=$(TOP)/pnr/9_final.odb ECO_SEGMENTS=$(ECO)/segments.txt ECO_MAX_LAYER=$(ECO_MAX_LAYER)
+
+$(ECO)/segments.txt: $(TOP)/pnr/chains.json scripts/eco_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_chains.py segments $< $@
+
+$(eval $(call stamp,$(ECO)/pnr/9_final,$(TOP)/pnr/9_final.odb $(ECO)/segments.txt $(TOP_SDC) $(TILE_VIEWS) \
+	$(COMMON_SCRIPTS) eco/$(ECO_NAME)/metal_eco.tcl flow/report.tcl,$(ECO_ENV)))
+$(ECO)/pnr/9_final.odb $(ECO)/pnr/9_final.def $(ECO)/pnr/9_final.v $(ECO)/reports/eco_$(ECO_NAME).stitch &: $(ECO)/pnr/9_final.md5
+	$(call run,$(ECO),$(ECO_ENV),eco/$(ECO_NAME)/metal_eco.tcl,eco_$(ECO_NAME))
+
+eco-layout: $(ECO)/pnr/9_final.odb
+
+# Chains of the variant in the stitch's form, for the flush and the pattern test
+$(ECO)/pnr/chains.json: $(TOP)/pnr/chains.json $(ECO)/reports/eco_$(ECO_NAME).stitch scripts/eco_chains.py
+	read -r chain after flop < $(ECO)/reports/eco_$(ECO_NAME).stitch; \
+	$(PYTHON_EXE) scripts/eco_chains.py insert $< --chain "$$chain" --after "$$after" --flop "$$flop" $@
+
+eco-chains: $(ECO)/pnr/chains.json
+
+# GDS with the tiles' own layout
+$(eval $(call stamp,$(ECO)/gds/inputs,$(ECO)/pnr/9_final.def $(TILE_GDS) $(word 1,$(TILE_VIEWS)) flow/gds.py,$(GDS_ENV)))
+$(ECO)/gds/hsr_top.gds: $(ECO)/gds/inputs.md5
+	$(GDS_ENV) MACRO_LEFS=$(word 1,$(TILE_VIEWS)) MACRO_GDS=$(TILE_GDS) \
+	$(PYTHON_EXE) flow/gds.py $(ECO)/pnr/9_final.def $@ 2>&1 | tee $(ECO)/logs/10_gds.log
+
+eco-gds: $(ECO)/gds/hsr_top.gds
