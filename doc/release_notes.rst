@@ -163,39 +163,86 @@ eight tiles and 2.78 mW from the top's own cells.
      - 2.054%, 1.330%, 2.185%
      - 1.762%, 1.193%, 1.837%
 
-Worst slack by mode and corner in release 1.2, setup then hold (ps):
+The tables give release 1.2's worst slack per mode and corner from the
+sign-off report of run make-signoff-785efa3, port paths included, as
+``make slack-tables`` prints it, where an earlier version had taken
+register paths only at the corners that do not bind.
 
-.. list-table::
+.. list-table:: hsr_tile, worst slack by mode and corner (ps)
    :header-rows: 1
 
    * - Mode
-     - ``hsr_tile`` SS
-     - ``hsr_tile`` TT
-     - ``hsr_tile`` FF
-     - ``hsr_top`` SS
-     - ``hsr_top`` TT
-     - ``hsr_top`` FF
+     - Corner
+     - Setup
+     - Hold
    * - ``func``
-     - +26.1, +27.1
-     - +235.6, +16.1
-     - +297.9, +6.6
-     - +28.9, +15.4
-     - +138.6, +9.1
-     - +194.7, +1.6
+     - SS
+     - +26.1
+     - +27.1
+   * - ``func``
+     - TT
+     - +205.9
+     - +16.1
+   * - ``func``
+     - FF
+     - +229.7
+     - +6.6
    * - ``capture``
-     - +26.1, +27.1
-     -
-     - +297.9, +6.6
-     - +28.9, +15.4
-     -
-     - +194.7, +1.6
+     - SS
+     - +26.1
+     - +27.1
+   * - ``capture``
+     - FF
+     - +229.7
+     - +6.6
    * - ``shift``
-     - +45.3, +27.1
-     -
-     - +190.9, +6.6
-     - +209.5, +15.4
-     -
-     - +411.8, +2.6
+     - SS
+     - +45.3
+     - +27.1
+   * - ``shift``
+     - FF
+     - +190.9
+     - +6.6
+
+``hsr_tile``: SIGNOFF PASS, 29 checks passed, 5 not applicable (frozen, macros, antenna, levels, faults).
+
+.. list-table:: hsr_top, worst slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +28.9
+     - +15.4
+   * - ``func``
+     - TT
+     - +138.6
+     - +9.1
+   * - ``func``
+     - FF
+     - +177.4
+     - +1.6
+   * - ``capture``
+     - SS
+     - +28.9
+     - +15.4
+   * - ``capture``
+     - FF
+     - +177.4
+     - +1.6
+   * - ``shift``
+     - SS
+     - +142.4
+     - +15.4
+   * - ``shift``
+     - FF
+     - +244.3
+     - +2.6
+
+``hsr_top``: SIGNOFF PASS, 31 checks passed, 3 not applicable (frozen, antenna, faults).
 
 Sign-off times ``capture`` and ``shift`` at SS and FF only. Hold at the top
 is thinner than in 1.1 by design: the margins now cover the measured gaps

@@ -596,6 +596,16 @@ of that commit is recorded in ``runs/README.rst``.
      - 78.247
 
 
+The 1.2 figures are the sign-off report's per mode and corner in run
+make-signoff-785efa3, port paths included, as ``make slack-tables`` prints
+them, where an earlier version of the table had taken register paths only
+at the corners that do not bind. The 1.1 figures could not be checked
+against the report of their run, make-signoff-6565a32, because that report
+is no longer on the build machine. Those at a binding corner, setup at SS
+in ``func`` and ``capture`` (tile +32.2, top +27.6) and hold at FF in
+every mode (tile +14.7, top +10.6), agree with the worst setup and hold of
+release 1.1 in ``runs/signoff.csv`` as of commit 6565a32.
+
 .. list-table:: Worst slack by mode and corner, sign-off (ps)
    :header-rows: 1
 
@@ -610,14 +620,14 @@ of that commit is recorded in ``runs/README.rst``.
      - +27.6, +28.9
      - +40.8, +15.4
    * - ``func`` TT
-     - +209.6, +235.6
+     - +209.6, +205.9
      - +27.5, +16.1
      - +135.4, +138.6
      - +22.5, +9.1
    * - ``func`` FF
-     - +234.4, +297.9
+     - +234.4, +229.7
      - +14.7, +6.6
-     - +175.7, +194.7
+     - +175.7, +177.4
      - +10.6, +1.6
    * - ``capture`` SS
      - +32.2, +26.1
@@ -625,19 +635,19 @@ of that commit is recorded in ``runs/README.rst``.
      - +27.6, +28.9
      - +40.8, +15.4
    * - ``capture`` FF
-     - +234.4, +297.9
+     - +234.4, +229.7
      - +14.7, +6.6
-     - +175.7, +194.7
+     - +175.7, +177.4
      - +10.6, +1.6
    * - ``shift`` SS
      - +39.7, +45.3
      - +42.4, +27.1
-     - +133.2, +209.5
+     - +133.2, +142.4
      - +40.8, +15.4
    * - ``shift`` FF
      - +193.2, +190.9
      - +14.7, +6.6
-     - +244.7, +411.8
+     - +244.7, +244.3
      - +10.6, +2.6
 
 The top's worst hold at FF, +1.6 ps, is ``scan_in[1]`` to an intake flop's

@@ -74,12 +74,22 @@ power-tables:
 			"block, $$label=$(BUILD)/signoff/hsr_top$$suffix/power/instances.tsv" || exit 1; \
 	done
 
+# Worst setup and hold of each mode and corner, from the sign-off reports
+# as they stand (nothing is rebuilt). The prebin report is shown when it
+# exists, and a report named in SLACK_REPORTS that is missing fails.
+SLACK_REPORTS ?= $(BUILD)/signoff/hsr_tile/report.json $(BUILD)/signoff/hsr_top/report.json \
+	$(wildcard $(BUILD)/signoff/hsr_top-prebin/report.json)
+.PHONY: slack-tables
+slack-tables:
+	@$(PYTHON_EXE) scripts/slack_table.py $(SLACK_REPORTS)
+
 # Each check above failing on purpose: faults in copies of the placed or
 # routed databases, and made-up IR reports whose drops add up too high or
 # whose power comes from the wrong run (a shift bound taken from the run
 # after traffic among them), shift activity that can't be read, power
-# tables that can't be read, and build figures from the wrong run or
-# without a rail's bumps
+# tables that can't be read, build figures from the wrong run or
+# without a rail's bumps, and slack reports that are missing, have no
+# figures, lack setup or hold in a mode and corner, or can't be read
 test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
 	$(CHECK_ENV) PNR="$(PNR)" TILE_DIR=$(BUILD)/hsr_tile/pnr TOP_DIR=$(BUILD)/hsr_top/pnr OUT=$(CHECKS_OUT)/faults \
 		TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_MAX_LAYER=$(TILE_MAX_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
@@ -104,3 +114,8 @@ test-checks: $(BUILD)/hsr_tile/pnr/5_place.odb $(BUILD)/hsr_top/pnr/5_place.odb
 	for case in tests/cases/signoff_figures/*/; do \
 		! $(PYTHON_EXE) scripts/signoff_figures.py --build $$case --signoff-out $$case/signoff || exit 1; \
 	done
+	! $(PYTHON_EXE) scripts/slack_table.py tests/cases/slack_table/missing/report.json
+	! $(PYTHON_EXE) scripts/slack_table.py tests/cases/slack_table/no_figures/report.json
+	! $(PYTHON_EXE) scripts/slack_table.py tests/cases/slack_table/setup_without_hold/report.json
+	! $(PYTHON_EXE) scripts/slack_table.py tests/cases/slack_table/hold_without_setup/report.json
+	! $(PYTHON_EXE) scripts/slack_table.py tests/cases/slack_table/unparsable/report.json
