@@ -235,12 +235,12 @@ test-scan-patterns:
 	done; \
 	exit $$failed
 
-# $(call reset_x,NAME,FILES)
+# $(call reset_x,NAME,FILES[,PLUSARGS])
 define reset_x
 	@mkdir -p $(BUILD)/reset
 	@echo "reset check of the $(1), log in $(BUILD)/reset/$(1).log"
 	@start=$$SECONDS; status=0; \
-	$(SIM) sim $(SIM_FLAGS) --top hsr_reset_x_tb tests/reset/hsr_reset_x_tb.sv $(2) $(CELL_MODELS) +core_period_ps=$(CORE_PERIOD_PS) \
+	$(SIM) sim $(SIM_FLAGS) --top hsr_reset_x_tb tests/reset/hsr_reset_x_tb.sv $(2) $(CELL_MODELS) +core_period_ps=$(CORE_PERIOD_PS) $(3) \
 		> $(BUILD)/reset/$(1).log 2>&1 || status=$$?; \
 	grep -E 'unknown control|in reset:|after the release|no survivor|RESET X' $(BUILD)/reset/$(1).log \
 		|| tail -20 $(BUILD)/reset/$(1).log; \
