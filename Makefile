@@ -370,11 +370,13 @@ picture-top: $(TOP)/pnr/9_final.def
 
 # Scan chain descriptions
 # Written from the final databases into doc/, where they are committed.
-chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb
+chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb $(ECO)/pnr/9_final.odb
 	$(STAGE_ENV) DESIGN=hsr_tile CHAIN_DB=$(TILE)/pnr/9_final.odb CHAIN_DESCRIPTION=doc/scan_chains_tile.rst \
 	$(PNR) -threads $(NUM_THREADS) -no_init -exit scripts/chain_description.tcl
 	$(STAGE_ENV) DESIGN=hsr_top CHAIN_DB=$(TOP)/pnr/9_final.odb TILE_CHAIN_DB=$(TILE)/pnr/9_final.odb \
 	CHAIN_DESCRIPTION=doc/scan_chains_top.rst $(PNR) -threads $(NUM_THREADS) -no_init -exit scripts/chain_description.tcl
+	$(STAGE_ENV) DESIGN=hsr_top CHAIN_DB=$(ECO)/pnr/9_final.odb TILE_CHAIN_DB=$(TILE)/pnr/9_final.odb \
+	CHAIN_DESCRIPTION=doc/scan_chains_top_$(ECO_NAME).rst $(PNR) -threads $(NUM_THREADS) -no_init -exit scripts/chain_description.tcl
 
 # Sign-off of both levels from this build
 # Every run and script writes its last line to a .verdict file, and a run
@@ -394,9 +396,10 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the whole runs, after
 # a change that moves the main figures
 SIGNOFF_RECORD ?=
-SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top scan-patterns-tile scan-patterns-top reset-x-check
+SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top scan-patterns-tile scan-patterns-top reset-x-check \
+	scan-flush-eco scan-patterns-eco reset-x-check-eco check-flat-timing-eco check-clocks-eco
 SIGNOFF_RUNS := hsr_tile hsr_tile-shift hsr_tile-shifttraffic hsr_tile-hotcolumn \
-	hsr_top hsr_top-shift hsr_top-shifttraffic hsr_top-hotcolumn
+	hsr_top hsr_top-shift hsr_top-shifttraffic hsr_top-hotcolumn hsr_top-prebin
 POWER_AND_IR := power,ir
 SIGNOFF_FIGURES := $(BUILD)/figures/hsr_top.bumps.toml $(BUILD)/figures/hsr_top-shift.tile.toml \
 	$(BUILD)/figures/hsr_top-shifttraffic.tile.toml $(BUILD)/figures/hsr_top-hotcolumn.tile.toml
@@ -414,7 +417,7 @@ define signoff_run
 endef
 
 HANDOFF_CHAIN_DESCRIPTIONS := $(BUILD)/handoff/hsr_tile/scan/scan_chains_tile.rst \
-	$(BUILD)/handoff/hsr_top/scan/scan_chains_top.rst
+	$(BUILD)/handoff-work/hsr_top_base/scan_chains_top.rst $(BUILD)/handoff/hsr_top/scan/scan_chains_top.rst
 
 $(SIGNOFF_OUT)/hsr_tile.verdict: $(TILE_GDS) $(TILE_VIEWS) $(word 1,$(HANDOFF_CHAIN_DESCRIPTIONS)) FORCE
 	$(call signoff_run,hsr_tile,$(SIGNOFF_RECORD))
@@ -429,8 +432,11 @@ $(SIGNOFF_FIGURES) &: $(TOP)/pnr/3_pdn.odb $(SIGNOFF_OUT)/hsr_tile-shift.verdict
 		$(SIGNOFF_OUT)/hsr_tile-hotcolumn.verdict
 	$(PYTHON_EXE) scripts/signoff_figures.py --build $(BUILD) --signoff-out $(SIGNOFF_OUT) --commit
 
-$(SIGNOFF_OUT)/hsr_top.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(HANDOFF_CHAIN_DESCRIPTIONS) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
+$(SIGNOFF_OUT)/hsr_top.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(word 2,$(HANDOFF_CHAIN_DESCRIPTIONS)) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top,$(SIGNOFF_RECORD))
+$(SIGNOFF_OUT)/hsr_top-prebin.verdict: $(ECO)/gds/hsr_top.gds $(ECO)/synth/hsr_top.v $(ECO)/sources.md5 $(SIGNOFF_FIGURES) \
+		$(word 3,$(HANDOFF_CHAIN_DESCRIPTIONS)) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
+	$(call signoff_run,hsr_top-prebin,$(SIGNOFF_RECORD))
 $(SIGNOFF_OUT)/hsr_top-shift.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
 	$(call signoff_run,hsr_top-shift,--only $(POWER_AND_IR))
 $(SIGNOFF_OUT)/hsr_top-shifttraffic.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOFF_OUT)/hsr_tile.verdict FORCE
@@ -441,7 +447,7 @@ $(SIGNOFF_OUT)/hsr_top-hotcolumn.verdict: $(TOP_GDS) $(SIGNOFF_FIGURES) $(SIGNOF
 # Own scripts, after the layouts they read. They run one after another,
 # because each make below checks the stages' content stamps again, and two
 # at once would race on the same stamp files.
-$(SIGNOFF_OUT)/scripts.verdict: $(TILE_GDS) $(TOP_GDS) FORCE
+$(SIGNOFF_OUT)/scripts.verdict: $(TILE_GDS) $(TOP_GDS) $(ECO)/gds/hsr_top.gds FORCE
 	@mkdir -p $(SIGNOFF_OUT)
 	@for check in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 \

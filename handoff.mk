@@ -24,21 +24,23 @@ endef
 TILE_HANDOFF := $(HANDOFF)/hsr_tile
 TOP_HANDOFF := $(HANDOFF)/hsr_top
 
+# The top goes out with its metal-only ECO, the tile as built
+
 $(eval $(call handoff_copy,tile_lef,$(TILE)/abstract/hsr_tile.lef,$(TILE_HANDOFF)/lef/hsr_tile.lef))
 $(eval $(call handoff_copy,tile_gds,$(TILE_GDS),$(TILE_HANDOFF)/gds/hsr_tile.gds))
 $(eval $(call handoff_copy,tile_netlist,$(TILE)/pnr/9_final.v,$(TILE_HANDOFF)/verilog/hsr_tile.v))
-$(eval $(call handoff_copy,top_lef,$(TOP)/abstract/hsr_top.lef,$(TOP_HANDOFF)/lef/hsr_top.lef))
-$(eval $(call handoff_copy,top_gds,$(TOP_GDS),$(TOP_HANDOFF)/gds/hsr_top.gds))
-$(eval $(call handoff_copy,top_netlist,$(TOP)/pnr/9_final.v,$(TOP_HANDOFF)/verilog/hsr_top.v))
+$(eval $(call handoff_copy,top_lef,$(ECO)/abstract/hsr_top.lef,$(TOP_HANDOFF)/lef/hsr_top.lef))
+$(eval $(call handoff_copy,top_gds,$(ECO)/gds/hsr_top.gds,$(TOP_HANDOFF)/gds/hsr_top.gds))
+$(eval $(call handoff_copy,top_netlist,$(ECO)/pnr/9_final.v,$(TOP_HANDOFF)/verilog/hsr_top.v))
 $(eval $(call handoff_copy,top_tile_netlist,$(TILE)/pnr/9_final.v,$(TOP_HANDOFF)/verilog/hsr_tile.v))
 
 # The kit has one set of extraction rules, so every corner's SPEF is the
 # same extraction of the routed level.
 $(foreach corner,$(HANDOFF_CORNERS), \
 	$(eval $(call handoff_copy,tile_$(corner)_lib,$(TILE)/abstract/hsr_tile_$(corner).lib,$(TILE_HANDOFF)/lib/hsr_tile_$(corner).lib)) \
-	$(eval $(call handoff_copy,top_$(corner)_lib,$(TOP)/abstract/hsr_top_$(corner).lib,$(TOP_HANDOFF)/lib/hsr_top_$(corner).lib)) \
+	$(eval $(call handoff_copy,top_$(corner)_lib,$(ECO)/abstract/hsr_top_$(corner).lib,$(TOP_HANDOFF)/lib/hsr_top_$(corner).lib)) \
 	$(eval $(call handoff_copy,tile_$(corner)_spef,$(TILE)/pnr/9_final.spef,$(TILE_HANDOFF)/spef/hsr_tile_$(corner).spef)) \
-	$(eval $(call handoff_copy,top_$(corner)_spef,$(TOP)/pnr/9_final.spef,$(TOP_HANDOFF)/spef/hsr_top_$(corner).spef)))
+	$(eval $(call handoff_copy,top_$(corner)_spef,$(ECO)/pnr/9_final.spef,$(TOP_HANDOFF)/spef/hsr_top_$(corner).spef)))
 
 HANDOFF_VIEWS := $(TILE_HANDOFF)/lef/hsr_tile.lef $(TILE_HANDOFF)/gds/hsr_tile.gds $(TILE_HANDOFF)/verilog/hsr_tile.v \
 	$(TOP_HANDOFF)/lef/hsr_top.lef $(TOP_HANDOFF)/gds/hsr_top.gds $(TOP_HANDOFF)/verilog/hsr_top.v \
@@ -117,15 +119,22 @@ $(TILE_HANDOFF)/scan/scan_chains_tile.rst $(TILE_HANDOFF)/scan/hsr_tile_chains.j
 	$(call handoff_run,$(HANDOFF_WORK)/hsr_tile,DESIGN=hsr_tile CHAIN_DB=$(TILE)/pnr/9_final.odb \
 		CHAIN_FILE=$(TILE_HANDOFF)/scan/hsr_tile_chains.json,scripts/chain_file.tcl,chain_file)
 
-$(eval $(call stamp,$(HANDOFF_WORK)/hsr_top/chains,$(TOP)/pnr/9_final.odb $(TILE)/pnr/9_final.odb \
+$(eval $(call stamp,$(HANDOFF_WORK)/hsr_top/chains,$(ECO)/pnr/9_final.odb $(TILE)/pnr/9_final.odb \
 	scripts/chain_description.tcl scripts/chain_file.tcl,))
 $(TOP_HANDOFF)/scan/scan_chains_top.rst $(TOP_HANDOFF)/scan/hsr_top_chains.json &: $(HANDOFF_WORK)/hsr_top/chains.md5
-	$(call handoff_run,$(HANDOFF_WORK)/hsr_top,DESIGN=hsr_top CHAIN_DB=$(TOP)/pnr/9_final.odb \
+	$(call handoff_run,$(HANDOFF_WORK)/hsr_top,DESIGN=hsr_top CHAIN_DB=$(ECO)/pnr/9_final.odb \
 		TILE_CHAIN_DB=$(TILE)/pnr/9_final.odb CHAIN_DESCRIPTION=$(TOP_HANDOFF)/scan/scan_chains_top.rst, \
 		scripts/chain_description.tcl,chain_description)
-	$(call handoff_run,$(HANDOFF_WORK)/hsr_top,DESIGN=hsr_top CHAIN_DB=$(TOP)/pnr/9_final.odb \
+	$(call handoff_run,$(HANDOFF_WORK)/hsr_top,DESIGN=hsr_top CHAIN_DB=$(ECO)/pnr/9_final.odb \
 		TILE_CHAIN_DB=$(TILE)/pnr/9_final.odb CHAIN_FILE=$(TOP_HANDOFF)/scan/hsr_top_chains.json, \
 		scripts/chain_file.tcl,chain_file)
+
+# The base top's description, which its sign-off holds equal to doc/
+$(eval $(call stamp,$(HANDOFF_WORK)/hsr_top_base/chains,$(TOP)/pnr/9_final.odb $(TILE)/pnr/9_final.odb \
+	scripts/chain_description.tcl,))
+$(HANDOFF_WORK)/hsr_top_base/scan_chains_top.rst: $(HANDOFF_WORK)/hsr_top_base/chains.md5
+	$(call handoff_run,$(HANDOFF_WORK)/hsr_top_base,DESIGN=hsr_top CHAIN_DB=$(TOP)/pnr/9_final.odb \
+		TILE_CHAIN_DB=$(TILE)/pnr/9_final.odb CHAIN_DESCRIPTION=$@,scripts/chain_description.tcl,chain_description)
 
 HANDOFF_CHAINS := $(TILE_HANDOFF)/scan/scan_chains_tile.rst $(TILE_HANDOFF)/scan/hsr_tile_chains.json \
 	$(TOP_HANDOFF)/scan/scan_chains_top.rst $(TOP_HANDOFF)/scan/hsr_top_chains.json

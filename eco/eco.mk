@@ -52,3 +52,38 @@ $(ECO)/gds/hsr_top.gds: $(ECO)/gds/inputs.md5
 	$(PYTHON_EXE) flow/gds.py $(ECO)/pnr/9_final.def $@ 2>&1 | tee $(ECO)/logs/10_gds.log
 
 eco-gds: $(ECO)/gds/hsr_top.gds
+
+# Block views of the variant, for the parent that holds it
+$(eval $(call stamp,$(ECO)/abstract/views,$(ECO)/pnr/9_final.odb $(TOP_SDC) $(TILE_VIEWS) $(COMMON_SCRIPTS) flow/abstract.tcl,$(ECO_ENV)))
+$(ECO)/abstract/hsr_top.lef $(ECO)/abstract/hsr_top_ss.lib &: $(ECO)/abstract/views.md5
+	$(call run,$(ECO),$(ECO_ENV) CORNERS=ss VIEWS_DIR=$(ECO)/abstract VIEWS_STAGE=9_final,flow/abstract.tcl,11_abstract_ss)
+$(ECO)/abstract/hsr_top_ff.lib: $(ECO)/abstract/views.md5
+	$(call run,$(ECO),$(ECO_ENV) CORNERS=ff VIEWS_DIR=$(ECO)/abstract VIEWS_STAGE=9_final,flow/abstract.tcl,11_abstract_ff)
+$(ECO)/abstract/hsr_top_tt.lib: $(ECO)/abstract/views.md5
+	$(call run,$(ECO),$(ECO_ENV) CORNERS=tt VIEWS_DIR=$(ECO)/abstract VIEWS_STAGE=9_final,flow/abstract.tcl,11_abstract_tt)
+ECO_VIEWS := $(ECO)/abstract/hsr_top.lef $(ECO)/abstract/hsr_top_ss.lib $(ECO)/abstract/hsr_top_ff.lib $(ECO)/abstract/hsr_top_tt.lib
+
+# Checks of the variant that sign-off does not make
+# The flush and the pattern test run on its final netlist with the chains
+# that the ECO wrote, the reset check on its netlist and on the patched RTL
+# with a quad as the first transfer after reset.
+.PHONY: scan-flush-eco scan-patterns-eco reset-x-check-eco check-flat-timing-eco check-clocks-eco check-floorplan-eco
+ECO_NETLISTS := $(ECO)/pnr/9_final.v $(TILE)/pnr/9_final.v
+
+scan-flush-eco: $(ECO_NETLISTS) $(ECO)/pnr/chains.json $(SCAN_TILE_CHAINS) $(CELL_MODELS)
+	$(call flush,$(ECO)/flush,$(ECO)/pnr/chains.json --tile $(SCAN_TILE_CHAINS),+define+SCAN_TOP,$(ECO_NETLISTS))
+
+scan-patterns-eco: $(ECO_NETLISTS) $(ECO)/pnr/chains.json $(SCAN_TILE_CHAINS) $(CELL_MODELS)
+	$(call scan_patterns,$(ECO)/patterns,$(ECO)/pnr/chains.json --tile $(SCAN_TILE_CHAINS),+define+SCAN_TOP,$(ECO_NETLISTS))
+
+reset-x-check-eco: $(CELL_MODELS) $(ECO)/sources.md5 $(ECO_NETLISTS)
+	$(call reset_x,eco_rtl,$(addprefix $(ECO)/,$(TOP_RTL)),+first=quad)
+	$(call reset_x,eco_netlist,$(ECO_NETLISTS),+first=quad)
+
+check-flat-timing-eco: $(ECO_NETLISTS)
+	$(MAKE) --no-print-directory check-flat-timing CHECK_TOP_NETLIST=$(ECO)/pnr/9_final.v \
+		CHECK_TOP_SPEF=$(ECO)/pnr/9_final.spef CHECKS_OUT=$(ECO)/checks
+
+check-clocks-eco: $(ECO_NETLISTS)
+	$(MAKE) --no-print-directory check-clocks CHECK_TOP_NETLIST=$(ECO)/pnr/9_final.v \
+		CHECK_TOP_SPEF=$(ECO)/pnr/9_final.spef CHECKS_OUT=$(ECO)/checks

@@ -126,9 +126,27 @@ proc scan_outputs {} {
     return [lmap entry [lsort -integer -index 0 $ports] {lindex $entry 1}]
 }
 
+# Spare flop, tied off
+# A spare scan flop whose clock, scan enable and scan input are all on its
+# module's tie net is no scan cell until an ECO takes it.
+proc tied_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach pin {CLK SE SI} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![string match spare_*_low [[$iterm getNet] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Cells outside the chains
-# Every scan flop must be on a chain. Other registers, apart from clock
-# gates, lockup latches and blocks, are listed for the test team.
+# Every scan flop must be on a chain, but for tied spares. Other registers,
+# apart from clock gates, lockup latches and blocks, are listed for the
+# test team.
+set ::tied_spares 0
 proc outside_chains {chain_cells} {
     set on_chain [dict create]
     foreach inst $chain_cells {
@@ -138,6 +156,10 @@ proc outside_chains {chain_cells} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[dict exists $on_chain [$inst getName]] || [$master isBlock] || ![$master isSequential]} {
+            continue
+        }
+        if {[string match SDFH* [$master getName]] && [tied_spare $inst]} {
+            incr ::tied_spares
             continue
         }
         if {[string match SDFH* [$master getName]]} {
@@ -510,10 +532,14 @@ proc heading {title} {
 }
 
 proc outside_text {cells} {
-    if {[llength $cells] == 0} {
-        return ""
+    set text ""
+    if {$::tied_spares > 0} {
+        append text "The $::tied_spares spare scan flops (``spare_*_flop``) are tied off and on no chain.\n\n"
     }
-    set text "These registers are on no chain:\n\n"
+    if {[llength $cells] == 0} {
+        return $text
+    }
+    append text "These registers are on no chain:\n\n"
     foreach cell $cells {
         append text "- [literal $cell]\n"
     }

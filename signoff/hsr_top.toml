@@ -100,7 +100,7 @@ built = "$build/figures/hsr_top-hotcolumn.tile.toml"
 
 # Chain description
 # doc/scan_chains_top.rst is written from the final databases by
-# scripts/chain_description.tcl, which make handoff runs into the build.
+# scripts/chain_description.tcl, which make signoff runs into the build.
 [[rebuilt]]
 committed = "doc/scan_chains_top.rst"
-built = "$build/handoff/hsr_top/scan/scan_chains_top.rst"
+built = "$build/handoff-work/hsr_top_base/scan_chains_top.rst"
