@@ -104,7 +104,7 @@ built = "$build/figures/hsr_top-hotcolumn.tile.toml"
 # scripts/chain_description.tcl, which make handoff runs into the build.
 [[rebuilt]]
 committed = "doc/scan_chains_top_prebin.rst"
-built = "$build/handoff/hsr_top/scan/scan_chains_top_prebin.rst"
+built = "$build/handoff/hsr_top/scan/scan_chains_top.rst"
 
 # Metal-only ECO
 # The ECO starts from the base's final database and may change only the

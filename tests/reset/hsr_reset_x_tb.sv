@@ -158,6 +158,17 @@ module hsr_reset_x_tb;
     end
   endtask
 
+  // With +first=quad a quad outside any bin is the first transfer after
+  // each release, which the sender may send once rule 7 is withdrawn
+  string first;
+  bit first_quad = $value$plusargs("first=%s", first) && first == "quad";
+
+  task automatic lead(int tag);
+    if (first_quad) begin
+      send_quad(quad(0, tag, 24'h100000));
+    end
+  endtask
+
   task automatic expect_ready(string when);
     repeat (6) @(negedge clk);
     if (rast0_ready !== 1'b1 || ret0_ready !== 1'b1) begin
@@ -185,6 +196,7 @@ module hsr_reset_x_tb;
     rst_n = 1'b1;
     expect_ready("after power-up");
 
+    lead(0);
     bin(1);
     repeat (12) @(negedge clk);
 
@@ -210,6 +222,7 @@ module hsr_reset_x_tb;
     rst_n = 1'b1;
     expect_ready("after the second reset");
 
+    lead(16);
     bin(17);
     repeat (CYCLES - 150) @(negedge clk);
 
@@ -220,7 +233,8 @@ module hsr_reset_x_tb;
     if (errors > 0) begin
       $error("RESET X FAIL: %0d errors", errors);
     end else begin
-      $display("RESET X PASS: controls known throughout, %0d survivors, clock %.4f ns", survivors, period);
+      $display("RESET X PASS: controls known throughout, %0d survivors, clock %.4f ns%s", survivors, period,
+               first_quad ? ", a quad first after each release" : "");
     end
     $finish;
   end
