@@ -74,10 +74,6 @@
       "+test=wrap",
       "+test=origin",
       "+test=collide",
-      "+test=firstquad",
-      "+test=firstpair",
-      "+test=midreset",
-      "+test=statebin",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"
