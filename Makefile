@@ -150,7 +150,7 @@ GDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile cts-tile grt-tile route-tile eco-tile spares-tile final-tile gds-tile abstract-tile
 .PHONY: floorplan-top scan-top pdn-top gpl-top stitch-top place-top cts-top grt-top route-top eco-top spares-top final-top gds-top abstract-top
-.PHONY: ci-flow check-floorplan check-floorplan-tile picture-tile picture-top chains signoff clean FORCE
+.PHONY: ci-flow check-floorplan check-floorplan-tile picture-tile picture-top chains spare-table signoff clean FORCE
 FORCE:
 
 floorplan-tile: $(TILE)/pnr/1_floorplan.odb
@@ -223,6 +223,9 @@ $(TILE)/pnr/4_gpl.odb: $(TILE)/pnr/4_gpl.md5
 $(eval $(call stamp,$(TILE)/pnr/4_stitch,$(TILE)/pnr/4_gpl.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/scan_stitch.tcl,$(TILE_ENV)))
 $(TILE)/pnr/4_stitch.odb: $(TILE)/pnr/4_stitch.md5
 	$(call run,$(TILE),$(TILE_ENV),flow/scan_stitch.tcl,4_stitch)
+# The stitch writes the chains beside its database
+$(TILE)/pnr/chains.json: $(TILE)/pnr/4_stitch.odb
+	@test -f $@
 
 $(eval $(call stamp,$(TILE)/pnr/5_place,$(TILE)/pnr/4_stitch.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TILE_ENV)))
 $(TILE)/pnr/5_place.odb: $(TILE)/pnr/5_place.md5
@@ -295,6 +298,8 @@ $(TOP)/pnr/4_gpl.odb: $(TOP)/pnr/4_gpl.md5
 $(eval $(call stamp,$(TOP)/pnr/4_stitch,$(TOP)/pnr/4_gpl.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/scan_stitch.tcl,$(TOP_ENV)))
 $(TOP)/pnr/4_stitch.odb: $(TOP)/pnr/4_stitch.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/scan_stitch.tcl,4_stitch)
+$(TOP)/pnr/chains.json: $(TOP)/pnr/4_stitch.odb
+	@test -f $@
 
 $(eval $(call stamp,$(TOP)/pnr/5_place,$(TOP)/pnr/4_stitch.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl,$(TOP_ENV)))
 $(TOP)/pnr/5_place.odb: $(TOP)/pnr/5_place.md5
@@ -368,6 +373,13 @@ picture-top: $(TOP)/pnr/9_final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP)/pnr/9_final.def \
 	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) IMAGE=$(TOP)/reports/9_final.png $(OPENROAD) -no_init -exit flow/picture.tcl
 
+# Spare-cell inventory of both levels, with the spares that the ECO used,
+# written into doc/, where it is committed
+spare-table: $(TILE)/pnr/8_spares.odb $(TOP)/pnr/8_spares.odb $(ECO)/pnr/9_final.odb
+	$(PYTHON_EXE) scripts/spare_table.py --tile $(TILE)/reports/spares.tsv --top $(TOP)/reports/spares.tsv \
+		--eco-record $(ECO)/reports/eco_$(ECO_NAME).txt --eco $(ECO_NAME) \
+		--commit $$(git rev-parse --short HEAD) -o doc/spare_cells.rst
+
 # Scan chain descriptions
 # Written from the final databases into doc/, where they are committed.
 chains: $(TILE)/pnr/9_final.odb $(TOP)/pnr/9_final.odb $(ECO)/pnr/9_final.odb
@@ -397,7 +409,7 @@ SIGNOFF_JOBS ?= 4
 # a change that moves the main figures
 SIGNOFF_RECORD ?=
 SIGNOFF_SCRIPTS := check-floorplan check-clocks check-flat-timing scan-flush-tile scan-flush-top scan-patterns-tile scan-patterns-top reset-x-check \
-	scan-flush-eco scan-patterns-eco reset-x-check-eco check-flat-timing-eco check-clocks-eco
+	scan-flush-eco scan-patterns-eco reset-x-check-eco check-flat-timing-eco check-clocks-eco check-floorplan-eco
 SIGNOFF_RUNS := hsr_tile hsr_tile-shift hsr_tile-shifttraffic hsr_tile-hotcolumn \
 	hsr_top hsr_top-shift hsr_top-shifttraffic hsr_top-hotcolumn hsr_top-prebin
 POWER_AND_IR := power,ir

@@ -87,3 +87,36 @@ check-flat-timing-eco: $(ECO_NETLISTS)
 check-clocks-eco: $(ECO_NETLISTS)
 	$(MAKE) --no-print-directory check-clocks CHECK_TOP_NETLIST=$(ECO)/pnr/9_final.v \
 		CHECK_TOP_SPEF=$(ECO)/pnr/9_final.spef CHECKS_OUT=$(ECO)/checks
+
+# The floorplan and scan check on the variant, the spares that the ECO used
+# judged for count, master and placement only
+check-floorplan-eco: $(ECO)/pnr/9_final.odb $(TILE)/pnr/9_final.odb
+	@mkdir -p $(ECO)/checks
+	$(STAGE_ENV) NUM_THREADS=$(NUM_THREADS) TILE_DIR=$(TILE)/pnr TOP_DIR=$(ECO)/pnr TOP_STAGE=9_final \
+	TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_MAX_LAYER=$(TILE_MAX_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
+	SPARE_USED="$$(sed -n 's/^spares used: //p' $(ECO)/reports/eco_$(ECO_NAME).txt)" \
+	$(PNR) -threads $(NUM_THREADS) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(ECO)/checks/floorplan.log
+
+# Worst setup and hold paths, by mode and corner, through the pins that the
+# ECO changed, on the base's final database and on the variant's. On the
+# base the spares are tied, so their pins have no path.
+ECO_PATH_PINS ?= u_intake._1037_/A u_intake._1037_/B u_intake._8367_/A u_intake._8366_/A1 \
+	spare_20_or/Y spare_20_nor1/Y spare_20_inv0/Y spare_20_inv1/Y spare_20_oai/Y \
+	spare_20_flop/D spare_20_flop/SI spare_20_flop/QN
+.PHONY: eco-paths
+eco-paths: $(ECO)/reports/paths_base.txt $(ECO)/reports/paths_eco.txt
+	@echo "== base"; cat $(ECO)/reports/paths_base.txt; echo "== ECO $(ECO_NAME)"; cat $(ECO)/reports/paths_eco.txt
+
+$(ECO)/reports/paths_base.txt: $(TOP)/pnr/9_final.odb eco/$(ECO_NAME)/paths.tcl
+	@mkdir -p $(@D)
+	$(ECO_ENV) PATHS_DB=$(TOP)/pnr/9_final.odb PATHS_SPEF=$(TOP)/pnr/9_final.spef PATHS_PINS="$(ECO_PATH_PINS)" \
+	$(PNR) -threads $(NUM_THREADS) -no_init -exit eco/$(ECO_NAME)/paths.tcl > $(basename $@).log 2>&1
+	grep -E '^[^ ]+ +(func|shift|not in)' $(basename $@).log > $@.new
+	mv $@.new $@
+
+$(ECO)/reports/paths_eco.txt: $(ECO)/pnr/9_final.odb eco/$(ECO_NAME)/paths.tcl
+	@mkdir -p $(@D)
+	$(ECO_ENV) PATHS_DB=$(ECO)/pnr/9_final.odb PATHS_SPEF=$(ECO)/pnr/9_final.spef PATHS_PINS="$(ECO_PATH_PINS)" \
+	$(PNR) -threads $(NUM_THREADS) -no_init -exit eco/$(ECO_NAME)/paths.tcl > $(basename $@).log 2>&1
+	grep -E '^[^ ]+ +(func|shift|not in)' $(basename $@).log > $@.new
+	mv $@.new $@

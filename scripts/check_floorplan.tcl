@@ -38,7 +38,7 @@ proc newest_stage {folder {named ""}} {
     }
     set chosen ""
     set time 0
-    foreach stage {5_place 6_cts 7_grt 8_route 8_eco 9_final} {
+    foreach stage {5_place 6_cts 7_grt 8_route 8_eco 8_spares 9_final} {
         set path $folder/$stage.odb
         if {![file exists $path] || [file mtime $path] < $time} {
             break
@@ -497,6 +497,78 @@ proc check_top_chains {} {
         "top phase crossings: $crossings, [expr {$crossings - [llength $bad_crossings]}] to the next column behind a lockup latch on the earlier clock[expr {[llength $bad_crossings] ? ", not: [join [lrange $bad_crossings 0 2] {, }]" : ""}]"
 }
 
+# Spare cells
+# Each module holds these cells in LVT, every input on the module's tie
+# net, driven by its own tie cell, every output open, placed fixed and
+# dont_touch. Spares go in after the ECO stage, so a database before it
+# has none to judge. Spares that a metal-only ECO used are named in
+# SPARE_USED and judged for count, master and placement only.
+set spare_module {inv0 INVx1 inv1 INVx1 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1
+    and AND2x2 or OR2x2 aoi AOI21x1 oai OAI21x1 xor XOR2x1 buf BUFx2 flop SDFHx1 tie TIELOx1}
+
+proc check_spares {level stage expected} {
+    if {$stage ni {8_spares 9_final}} {
+        item SKIP "$level spare cells: not judged on $stage.odb, since they go in after the ECO stage"
+        return
+    }
+    set used [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+    set block [ord::get_db_block]
+    set modules [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> number cell]} {
+            dict lappend modules $number [list $cell $inst]
+        }
+    }
+    check {[dict size $modules] == $expected} "$level spare modules: [dict size $modules] ($expected)"
+    set wrong {}
+    set loose {}
+    set unfixed {}
+    dict for {number cells} $modules {
+        set names [lsort [lmap entry $cells {lindex $entry 0}]]
+        if {$names ne [lsort [dict keys $::spare_module]]} {
+            lappend wrong "spare_$number: cells $names"
+            continue
+        }
+        foreach entry $cells {
+            lassign $entry cell inst
+            set name [$inst getName]
+            if {[[$inst getMaster] getName] ne "[dict get $::spare_module $cell]_ASAP7_75t_L"} {
+                lappend wrong "$name is [[$inst getMaster] getName]"
+            }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                lappend unfixed "$name [string tolower [$inst getPlacementStatus]]"
+            }
+            if {$name in $used} {
+                continue
+            }
+            if {![$inst isDoNotTouch]} {
+                lappend unfixed "$name not dont_touch"
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {$cell eq "tie"} {
+                    if {$net eq "NULL" || [$net getName] ne "spare_${number}_low"} {
+                        lappend loose "$name/$pin does not drive spare_${number}_low"
+                    }
+                } elseif {[$iterm getIoType] eq "INPUT"} {
+                    if {$net eq "NULL" || [$net getName] ne "spare_${number}_low"} {
+                        lappend loose "$name/$pin is not on spare_${number}_low"
+                    }
+                } elseif {$net ne "NULL"} {
+                    lappend loose "$name/$pin drives [$net getName]"
+                }
+            }
+        }
+    }
+    check {[llength $wrong] == 0} "$level spare masters[expr {[llength $wrong] ? ": [llength $wrong] wrong, such as [lindex $wrong 0]" : ", 14 LVT cells a module"}]"
+    check {[llength $loose] == 0} "$level spare tie-off[expr {[llength $loose] ? ": [llength $loose] pins, such as [lindex $loose 0]" : ", inputs on the module's tie net and outputs open"}]"
+    check {[llength $unfixed] == 0} "$level spare placement[expr {[llength $unfixed] ? ": [llength $unfixed] cells, such as [lindex $unfixed 0]" : ", fixed and dont_touch"}]"
+}
+
 # Tile
 set tile_dir $::env(TILE_DIR)
 set top_dir $::env(TOP_DIR)
@@ -531,6 +603,7 @@ if {$stage eq ""} {
     check {[supply_pin_layers] eq "M6"} "tile power pins on [join [supply_pin_layers] {, }] (M6)"
     check_slvt tile
     check_tile_chains
+    check_spares tile $stage [expr {[info exists ::env(TILE_SPARE_MODULES)] ? $::env(TILE_SPARE_MODULES) : 16}]
 }
 
 # Top
@@ -609,6 +682,7 @@ if {$stage eq "none"} {
     set cells [core_cells]
     check {$cells > 0 && $cells <= 20000} [format "top placed cells: %d of its own (at most 20,000)" $cells]
     check_top_chains
+    check_spares top $stage [expr {[info exists ::env(TOP_SPARE_MODULES)] ? $::env(TOP_SPARE_MODULES) : 24}]
 }
 
 puts [expr {$failures == 0 ? "Floorplan checks passed" : "Floorplan checks: $failures failed"}]

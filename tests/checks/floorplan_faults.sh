@@ -25,6 +25,9 @@ faults=(
   "top_balance top top scan chain balance"
   "crossing top top phase crossings"
   "phase_skip top top phase crossings"
+  "spare_missing tile tile spare masters"
+  "spare_tie top top spare tie-off"
+  "spare_placed tile tile spare placement"
 )
 
 # Links to the good databases

@@ -79,7 +79,9 @@ proc swap_to_slvt {share} {
     set swapped 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [[$inst getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+        # Spares are dont_touch and keep their masters
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem] || [regexp {^(FILLER|DECAP|TAPCELL)} $name] \
+                || [$inst isDoNotTouch]} {
             continue
         }
         incr count
@@ -204,6 +206,23 @@ switch $fault {
         set second [lsearch -index 1 $elements [$block findInst u_tile1]]
         set after_first [[lindex $elements [expr {$first - 1}] 1] findITerm SI]
         move_input [[lindex $elements [expr {$second - 1}] 1] findITerm SI] [$after_first getNet]
+    }
+    spare_missing {
+        set inst [$block findInst spare_03_xor]
+        $inst setDoNotTouch 0
+        [$block findNet spare_03_low] setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+    spare_tie {
+        set inst [$block findInst spare_05_nand1]
+        $inst setDoNotTouch 0
+        [$block findNet spare_05_low] setDoNotTouch 0
+        set iterm [$inst findITerm B]
+        $iterm disconnect
+        $iterm connect [signal_net]
+    }
+    spare_placed {
+        [$block findInst spare_07_flop] setPlacementStatus PLACED
     }
     default {
         error "unknown fault $fault"
