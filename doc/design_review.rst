@@ -360,3 +360,100 @@ flat timing.
        clean ``make signoff``.
      - The commit that renews ``runs/signoff.csv``, then the clean
        rebuild.
+
+Review of the release 1.3 plan: spare cells and the first metal-only ECO
+-------------------------------------------------------------------------
+
+The plan for spare cells and the first metal-only ECO was reviewed with the
+requirements, the plan's release 1.3 section and the documents, run records,
+intake RTL, flow and sign-off configurations of release 1.2, by working
+cases through the change on paper. Not read in that review: most of the
+integration notes, the release notes, the floorplan, grid, abstract and
+hand-off scripts, and the variant configurations. The cases that held were
+pairs {bin start, quad}, {quad, bin start}, {state, quad} and two quads for
+one tile before the first bin start; the newest tag N counting quads outside
+the bin at issue; rules 1 and 2 and tag extension, untouched because such
+quads need no return; bin and sequence numbering; a reset in mid-traffic;
+the function-change tag; the top's own cell count and area; the tile's spare
+area; IR drop; tied pins as constants in timing; hold at FF on the spare
+flop's data input; and the frozen check's keep list for a metal-only change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Spares put in after global placement would make every later stage
+       run on a new placement. The tile's workload power meets its goal by
+       21 uW (4.139 against 4.16 mW) only through power recovery, which has
+       kept all of its changes or none; without it the tile drew 4.218 mW.
+       Hold at FF (+6.6 ps tile, +1.6 ps top) would reopen too.
+     - high
+     - Spares go in after the ECO stage and before fill, into free sites
+       nearest their grid points, with every other cell locked and only their
+       tie nets routed (stage ``8_spares``). Recovery's all-or-none outcome is
+       explained from the router's messages in the run record Release 1.3.
+     - Sign-off ``power`` and ``slack`` of ``hsr_tile`` and ``hsr_top`` of
+       the 1.3 base; the DEFs of the ECO stage compared by md5 with release
+       1.2's (run record Release 1.3).
+   * - S2
+     - Gating the in-bin bit at acceptance puts an AND2 (21.6 ps at SS
+       unloaded, 36.6 ps into the two queue flops, before derate and the
+       detour to a spare) on the top's binding path, ``rast0_data[110]`` to
+       the queue's in-bin bit.
+     - high
+     - The gate sits on the issue side: each slot's issue valid and the
+       one-tile split test read the stored in-bin bit qualified by the flag.
+     - Sign-off ``slack`` of ``hsr_top-prebin``, ``make
+       check-flat-timing-eco``, and the worst paths through the changed
+       pins before and after (``eco/prebin/paths.tcl``, run record Release
+       1.3).
+   * - S3
+     - With the flag set at a bin start's acceptance and the gate on the
+       issue side, {state, quad (1, 1)} accepted after reset and then a bin
+       start accepted issues the quad after the flag is set: mapped against
+       the reset origin, it reaches tile 0 at index 5. An RTL patch on the
+       acceptance side and an ECO on the issue side would also fail
+       equivalence register by register.
+     - medium
+     - The flag is set at the edge where the first bin start issues. The
+       RTL patch puts the gate exactly where the ECO does.
+     - Bench run ``+test=reset`` of the ECO's bench, which ends with the
+       state-then-bin cases (``run_statebin``); sign-off ``equiv`` of
+       ``hsr_top-prebin`` (the ECO netlist against the patched RTL).
+   * - S4
+     - The scan stitch takes every cell of the scan master after global
+       placement. Spare flops placed before it would join the chains with
+       clock and scan enable tied: the tile's chains would stop shifting and
+       the top's stitch would stop at a flop with no column clock.
+     - medium
+     - Spares go in after the stitch (with S1, after the ECO stage); the
+       chain descriptions list the tied spare flops apart.
+     - ``make scan-flush-tile``, ``make scan-flush-top`` and ``make
+       check-floorplan`` (chain balance) on the 1.3 base.
+   * - S5
+     - An unstitched flag flop stays unknown in the pattern test's reference
+       run, and a pattern that loads a held in-bin quad into the head then
+       expects an unknown crossbar valid (about one pattern in eight).
+     - medium
+     - The used spare flop is stitched by metal into a column-0 segment of
+       chain 13, which had one flop fewer than the longest, with its scan
+       enable on ``scan_en`` and its clock on the column-0 tree; the chain
+       file and description are written again from the ECO database.
+     - ``make scan-flush-eco``, ``make scan-patterns-eco``, ``make
+       reset-x-check-eco`` and ``make check-floorplan-eco`` on the ECO
+       netlist and database; ``doc/scan_chains_top_prebin.rst``.
+   * - O1
+     - The interface and the integration notes said that the bin origin has
+       no reset value, but the intake's RTL resets it to 0.
+     - low
+     - Both documents state the reset value 0 and withdraw rule 7 for the
+       ECO'd design, saying which behaviour is the base's and which the
+       ECO's.
+     - The interface's Ordering section and the integration notes'
+       release 1.3 section.

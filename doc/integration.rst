@@ -128,9 +128,15 @@ of the interface specification, section Rules for the sender. In short:
 5. Exactly one return is sent for each quad accepted in the bin, and shaders
    never discard samples.
 6. State packets come only between primitives.
-7. After every reset, a bin start is accepted before the first quad, since
-   the bin origin has no reset value. The testbench also sends a state
-   packet before it.
+7. Base design only: after every reset, a bin start is accepted before the
+   first quad. The bin origin resets to (0, 0), so in the base a quad before
+   the first bin start is mapped against that origin and can reach a tile
+   that no clear has written since the reset. The hand-off of release 1.3
+   is the ECO'd design (metal-only ECO ``prebin``), which withdraws this
+   rule: a quad that issues after a reset and before the first bin start
+   has issued is outside the bin, is counted into N, reaches no tile and
+   needs no return. State packets before the first bin start act as in the
+   base.
 
 Clocks
 ------
@@ -740,6 +746,43 @@ them. The views leave out the following.
   clear arcs are enabled, as ``make clock-insertion`` does.
 - Power. The views have no power tables, so the chip takes the block's
   power and current from the tables above.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry spare cells for fixes after tape-out that change metal
+and via layers only. Each spare module holds two INV, two NAND2, two NOR2,
+one AND2, one OR2, one AOI21, one OAI21, one XOR2, one BUF and one scan flop
+of the design's master (``SDFHx1``), all LVT, with the module's own tie
+cell; inputs, the flop's clock, scan enable and scan input are tied low,
+and outputs are open. The tile has 16 modules on a 4 x 4 grid over its core
+(224 cells); the top has 24 (336 cells): ten in each end, in two columns of
+five, where the intake (west) and the merge (east) are, and one beside
+each column in the middle of the spine. The module names, cells and
+locations are in the spare-cell inventory (``doc/spare_cells.rst``, written
+by ``make spare-table``). Spares are placed FIRM and ``dont_touch``, stand
+outside the scan chains, and draw leakage only.
+
+How an ECO finds and uses a spare, as ``eco/prebin/metal_eco.tcl`` does on
+the top's final database:
+
+- Query the instances whose names start with ``spare_`` and whose master is
+  the one needed; a spare is free while every input is on its module's
+  ``<module>_low`` net. Take the free one nearest the logic it joins.
+- Lift ``dont_touch`` from the spare and the nets it joins, disconnect its
+  inputs from the tie net, connect them and its output, and set
+  ``dont_touch`` again. No cell is added, moved, removed or resized.
+- A spare flop that holds state is stitched by metal into a scan chain
+  segment of its clock column, with its scan enable on ``scan_en`` and its
+  clock on that column's tree, into a chain shorter than the longest; the
+  chain file and chain description are then written again.
+- Route only the changed nets, with guides on the lower layers, and name in
+  the variant's sign-off every layer that the ECO leaves unchanged, so that
+  its frozen check holds them.
+
+Spares used so far: the top's ``spare_20`` gave its ``or``, ``nor1``,
+``inv0``, ``inv1``, ``oai`` and ``flop`` to the ECO ``prebin``. The tile's
+spares are all free.
 
 Open points
 -----------

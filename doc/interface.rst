@@ -454,9 +454,17 @@ Rules for the sender
    the quad's tile and quad index. Shaders never discard samples.
 6. State packets come only between primitives: no state packet is accepted
    between two quads with one tag.
-7. After a reset, a bin start is accepted before the first quad. The bin
-   origin has no reset value, so a quad accepted before it would be mapped
-   against an unknown origin.
+7. Base design only (releases up to 1.2 and the 1.3 base): after a reset, a
+   bin start is accepted before the first quad. The bin origin resets to
+   (0, 0), so in the base a quad accepted before the first bin start is mapped
+   against that origin and can reach a tile whose samples no clear has
+   written since the reset. The ECO'd design (release 1.3 with the metal-only
+   ECO ``prebin``) withdraws this rule: a quad that issues after a reset and
+   before the first bin start has issued is outside the bin. It is taken
+   under the same ready rule, counted into N for tag extension, issues as a
+   quad outside the bin does (same queue timing, no split), is sent to no
+   tile and needs no return. State packets before the first bin start act as
+   in the base.
 
 Requests that meet
 ------------------
@@ -499,6 +507,10 @@ Requests that meet
        numbering starts again at slot 0, bin 0, sequence 0.
    * - First transfer after reset
      - Handled as after power-up.
+   * - A quad before the first bin start after reset
+     - Base: against rule 7. ECO'd design: outside the bin, as rule 7 says;
+       this holds also for a quad accepted before a bin start but issued
+       after the bin start was accepted and before it issued.
 
 Reset
 -----
@@ -509,6 +521,10 @@ one edge later still. While the internal reset is high, every ready and every
 internal reset is low, so the first transfer happens at the edge after that.
 No port accepts a transfer while logic behind it is in reset. There is one
 clock domain in functional mode, so there is one reset.
+
+Reset values that the sender can see: the bin origin is (0, 0), the bin
+number 0, the depth function LESS with bound mode none, and N is 0. In the ECO'd design the intake also clears its origin flag, which the
+first bin start to issue sets (rule 7).
 
 Tile ports
 ----------

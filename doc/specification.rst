@@ -493,6 +493,33 @@ items behind it wait too. The intake does not track returns in flight, and a
 fixed wait costs little because bin starts are rare. The figure is derived
 under Ordering.
 
+Quads before the first bin start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Base design (releases up to 1.2 and the 1.3 base). The bin origin resets to
+(0, 0), and the sender's rule 7 (interface specification, section Rules for
+the sender) keeps quads back until a bin start has been accepted. A quad
+that came earlier would be mapped against the reset origin and could reach a
+tile. Its samples, at their reset state, would go PENDING with no return to
+settle them until the first clear rewrote them.
+
+ECO ``prebin`` (the hand-off of release 1.3). Rule 7 is withdrawn. The
+intake holds one flag, ``origin_valid``, cleared by reset and set at the edge
+at which the first bin start issues. The in-bin bit that the queue stores at
+acceptance stays as mapped, and the issue side reads it qualified by the
+flag: each slot's issue valid towards the tiles and the one-tile split test.
+A quad that issues while the flag is clear is therefore a quad outside the
+bin: it is taken under the same ready rule, issues at the edge at which a
+quad outside the bin would (no split), counts into N at that edge, goes to no
+tile and needs no return. Because the flag follows issue and not acceptance,
+a quad accepted before a bin start that issues after the bin start was
+accepted, and before it issued, is outside the bin too (finding S3). State
+packets before the first bin start act as in the base. The gate sits on the
+issue side, because the path from the rasterizer ports to the queue's in-bin
+bit binds at 833.3 ps (finding S2). In the ECO netlist the flag is a spare
+scan flop, stitched into top chain 13 in column 0, and the gates are spare
+cells (see Spare cells under Floorplan).
+
 Crossbar registers
 ~~~~~~~~~~~~~~~~~~
 
@@ -1118,6 +1145,40 @@ pitch) and M6 (0.064 um pitch), which give 832 and 624 tracks over 39.96 um.
 The top's M6 straps cross the spine about every 8.64 um and take some 30 of
 its M6 tracks, so about 1,400 tracks remain, and 800 wires fill under 60% of
 them.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare modules for fixes after tape-out that change metal
+and via layers only. A module has 14 cells, all LVT at x1 or x2: two INV, two
+NAND2, two NOR2, one AND2, one OR2, one AOI21, one OAI21, one XOR2, one BUF,
+one scan flop of the design's master (``SDFHx1``) and the module's tie cell,
+which ties every input low, the flop's clock, scan enable and scan input
+included. Outputs are open, so spares draw leakage only and load no tree.
+
+Counts and pitch. The aim is about 1% of each level's cells. The tile has
+about 23,430 cells before spares, and 1% of that is 234 cells, about 17
+modules. Sixteen modules (224 cells, 0.96%) make a 4 x 4 grid over the
+tile's core, whose side of about 77 um gives a pitch of about 19.2 um, so no
+point of the core is farther than 9.6 um in x and in y from a module. The
+top's own logic (about 18,700 cells before spares) sits in its two ends of
+20 um, the intake at the west and the merge at the east, and in the crossbar
+registers along the spine. Each end takes ten modules, two columns at a
+quarter and three quarters of its width over five rows of about 39 um
+pitch, and the spine takes one module at the middle of each column between
+its two tiles: 24 modules, 336 cells, 1.8% of the top's own cells. The top's
+share is above 1% because the count follows where its logic lies, which a
+fix must reach within a short wire, and not its cell count; the top's own
+placed cells stay under 20,000 with them.
+
+Placement. Spares go in after the ECO stage and before fill, as stage
+``8_spares``: every other cell is locked, the legalizer puts each module
+into the free sites nearest its grid point, and only the tie nets are
+routed. Every stage before it is that of release 1.2, power recovery
+included (finding S1), and the spare flops stay out of the scan stitch, which
+takes every flop of the scan master (finding S4). Spares are FIRM and
+``dont_touch``. The floorplan check holds their count, masters, tie-off and
+fixed placement. The inventory is in ``doc/spare_cells.rst``.
 
 Power grid and IR drop
 ----------------------
