@@ -251,3 +251,33 @@ endef
 reset-x-check: $(CELL_MODELS) $(BUILD)/hsr_top/synth/hsr_top.v $(BUILD)/hsr_tile/synth/hsr_tile.v
 	$(call reset_x,rtl,$(RESET_X_RTL))
 	$(call reset_x,netlist,$(BUILD)/hsr_top/synth/hsr_top.v $(BUILD)/hsr_tile/synth/hsr_tile.v)
+
+# The variant's bench cases on the base RTL
+# Each of the ECO's rounds runs alone (+test=NAME) with the patched model
+# and bench, on the unpatched RTL and on the patched copy. A pair round must
+# fail on the base and pass on the patch. The round with a lone quad can't
+# tell the two apart at the ports (eco/prebin/bench.rst), so it must pass on
+# the patch and its result on the base is only printed.
+ECO_BENCH_OUT ?= $(BUILD)/eco-bench-base
+ECO_PAIR_ROUNDS ?= firstpair statebin midreset
+ECO_LONE_ROUNDS ?= firstquad
+.PHONY: eco-bench-base
+eco-bench-base: $(ECO)/sources.md5 $(CELL_MODELS)
+	@mkdir -p $(ECO_BENCH_OUT)
+	@failed=0; \
+	for round in $(ECO_PAIR_ROUNDS) $(ECO_LONE_ROUNDS); do \
+	  for rtl in base eco; do \
+	    if [ $$rtl = base ]; then files="$(TOP_RTL)"; else files="$(addprefix $(ECO)/,$(TOP_RTL))"; fi; \
+	    log=$(ECO_BENCH_OUT)/$$round.$$rtl.log; \
+	    $(SIM) sim --threads $(TOOL_THREADS) --top hsr_tb --seed 1 $$files $(CELL_MODELS) \
+	      $(ECO)/model/hsr_exact.sv $(ECO)/model/hsr_ref.sv $(ECO)/tb/hsr_tb.sv +test=$$round > $$log 2>&1 \
+	      && grep -q '^BENCH PASS' $$log && result=pass || result=fail; \
+	    if [ $$rtl = eco ]; then want=pass; \
+	    elif echo " $(ECO_PAIR_ROUNDS) " | grep -q " $$round "; then want=fail; \
+	    else want=any; fi; \
+	    if [ $$want = any ] || [ $$want = $$result ]; then verdict=ok; else verdict=WRONG; failed=1; fi; \
+	    echo "$$round on the $$rtl RTL: $$result (wanted $$want) $$verdict"; \
+	    grep -m1 'BENCH FAIL' $$log | sed 's/^/    /'; \
+	  done; \
+	done; \
+	exit $$failed
