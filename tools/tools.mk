@@ -277,7 +277,7 @@ eco-bench-base: $(ECO)/sources.md5 $(CELL_MODELS)
 	    else want=any; fi; \
 	    if [ $$want = any ] || [ $$want = $$result ]; then verdict=ok; else verdict=WRONG; failed=1; fi; \
 	    echo "$$round on the $$rtl RTL: $$result (wanted $$want) $$verdict"; \
-	    grep -m1 'BENCH FAIL' $$log | sed 's/^/    /'; \
+	    { grep -m1 'BENCH FAIL' $$log || true; } | sed 's/^/    /'; \
 	  done; \
 	done; \
 	exit $$failed
