@@ -100,21 +100,21 @@ check-floorplan-eco: $(ECO)/pnr/9_final.odb $(TILE)/pnr/9_final.odb
 # Worst setup and hold paths, by mode and corner, through the pins that the
 # ECO changed, on the base's final database and on the variant's. On the
 # base the spares are tied, so their pins have no path.
-ECO_PATH_PINS ?= u_intake._1037_/A u_intake._1037_/B u_intake._8367_/A u_intake._8366_/A1 \
+ECO_PATH_PINS ?= u_intake._1037_/A u_intake._1037_/B _8367_/A _8366_/A1 \
 	spare_20_or/Y spare_20_nor1/Y spare_20_inv0/Y spare_20_inv1/Y spare_20_oai/Y \
 	spare_20_flop/D spare_20_flop/SI spare_20_flop/QN
 .PHONY: eco-paths
 eco-paths: $(ECO)/reports/paths_base.txt $(ECO)/reports/paths_eco.txt
 	@echo "== base"; cat $(ECO)/reports/paths_base.txt; echo "== ECO $(ECO_NAME)"; cat $(ECO)/reports/paths_eco.txt
 
-$(ECO)/reports/paths_base.txt: $(TOP)/pnr/9_final.odb eco/$(ECO_NAME)/paths.tcl
+$(ECO)/reports/paths_base.txt: $(TOP)/pnr/9_final.odb eco/$(ECO_NAME)/paths.tcl eco/eco.mk
 	@mkdir -p $(@D)
 	$(ECO_ENV) PATHS_DB=$(TOP)/pnr/9_final.odb PATHS_SPEF=$(TOP)/pnr/9_final.spef PATHS_PINS="$(ECO_PATH_PINS)" \
 	$(PNR) -threads $(NUM_THREADS) -no_init -exit eco/$(ECO_NAME)/paths.tcl > $(basename $@).log 2>&1
 	grep -E '^[^ ]+ +(func|shift|not in)' $(basename $@).log > $@.new
 	mv $@.new $@
 
-$(ECO)/reports/paths_eco.txt: $(ECO)/pnr/9_final.odb eco/$(ECO_NAME)/paths.tcl
+$(ECO)/reports/paths_eco.txt: $(ECO)/pnr/9_final.odb eco/$(ECO_NAME)/paths.tcl eco/eco.mk
 	@mkdir -p $(@D)
 	$(ECO_ENV) PATHS_DB=$(ECO)/pnr/9_final.odb PATHS_SPEF=$(ECO)/pnr/9_final.spef PATHS_PINS="$(ECO_PATH_PINS)" \
 	$(PNR) -threads $(NUM_THREADS) -no_init -exit eco/$(ECO_NAME)/paths.tcl > $(basename $@).log 2>&1

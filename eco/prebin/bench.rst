@@ -24,34 +24,44 @@ Reference model (``model.patch``)
 Bench (``tb.patch``)
 --------------------
 
-Five rounds, each from a reset, end with the twelve quads of a bin at the
-origin on the samples that the early quads would name there, with their
-masks worked by hand, and check that only the bin's quads reached a tile,
-the acceptance edges of every marked transfer, and that the marked transfer
-was the first after the release (three edges after it):
+Each round starts from a reset with early quads as the first transfer after
+the release, ends with the twelve quads of a bin at the origin on the samples
+that the early quads would name there, with their masks worked by hand, and
+checks that only the bin's quads reached a tile, the acceptance edge of every
+marked transfer, and that the marked transfer was the first after the release
+(three edges after it). The rounds come in four groups:
 
-``run_firstquad``
+``firstquad`` (rounds fq1 to fq5)
    A lone quad as the first transfer after reset, in slot 0 and in slot 1;
    a pair {quad, bin start}; a pair {quad, state} followed by {bin start,
    quad}; and a state packet that passes every depth test followed by a
    lone quad.
-``run_firstpair``
+``firstpair`` (fp1, fp2)
    A pair of quads as the first transfer, both on tile 0 if the bin were at
-   the reset origin, then both at one place, then on tiles 0 and 1.
-``run_midreset``
-   Random traffic, a reset while quads, returns and survivors are in flight,
-   and a pair of quads as the first transfer after a release of five edges;
-   then again with a lone quad after a reset of one edge.
-``run_statebin``
+   the reset origin, then both at one place; then on tiles 0 and 1.
+``statebin`` (sb1, sb2)
    Finding S3 of the design review: {state, quad} accepted after reset and a
    bin start accepted before the quad issues; then a pair of quads behind
    it and a bin start beside a state packet.
+``midreset`` (mr0 to mr2)
+   Random traffic, a reset while quads, returns and survivors are in flight,
+   and a pair of quads as the first transfer after a release of five edges;
+   then again with a lone quad after a reset of one edge.
+
+Each group ends by draining the traffic and requiring the model's counts of
+the cases it was built for. The setups are functions, and one loop plays
+every round, so that each timed step appears once in the bench: the
+simulator inlines every task call into the initial block. Two earlier
+versions, with a task call per round, gave the bench's largest C++ file 2.7
+and 3.9 times the size of the base's (16.4 MB), and sign-off's bench step on
+the first took 1,600 s in a CI run where the base's took 614 s. The loop's
+version gives 16.4 MB and compiled in 3 min 10 s against the base bench's
+3 min 0 s on the same machine.
 
 The sign-off bench keeps the base's twelve runs (the limit is twelve). Its
-``+test=reset`` run, in the ECO's copy, runs the base's reset case and then
-the four tasks above in one simulation, each after a reset of its own. Each
-task can also run alone with ``+test=firstquad``, ``firstpair``,
-``midreset`` or ``statebin``.
+``+test=reset`` run, in the variant's copy, runs the base's reset case and
+then the four groups in one simulation. Each group can also run alone with
+``+test=firstquad``, ``firstpair``, ``statebin`` or ``midreset``.
 
 On the base RTL
 ---------------
