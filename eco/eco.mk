@@ -120,3 +120,12 @@ $(ECO)/reports/paths_eco.txt: $(ECO)/pnr/9_final.odb eco/$(ECO_NAME)/paths.tcl e
 	$(PNR) -threads $(NUM_THREADS) -no_init -exit eco/$(ECO_NAME)/paths.tcl > $(basename $@).log 2>&1
 	grep -E '^[^ ]+ +(func|shift|not in)' $(basename $@).log > $@.new
 	mv $@.new $@
+
+# Picture of the part of the variant that the ECO changed: the spares it used,
+# the issue logic they drive and the nets it changed, highlighted
+ECO_PICTURE_AREA ?= 48 88 72 106
+.PHONY: picture-eco
+picture-eco: $(ECO)/pnr/9_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO)/pnr/9_final.def PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	PICTURE_NETS="$$(sed -n 's/^nets changed: //p' $(ECO)/reports/eco_$(ECO_NAME).txt)" \
+	MACRO_LEFS=$(word 1,$(TILE_VIEWS)) IMAGE=$(ECO)/reports/eco_area.png $(OPENROAD) -no_init -exit flow/picture.tcl
