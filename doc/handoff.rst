@@ -3,7 +3,11 @@ Hand-off views
 
 ``make handoff`` gathers what an integrator needs to place and time the
 reconciler into ``$(BUILD)/handoff``, taken from the final databases of the
-tile and the top. The folder holds one subfolder for each level and a
+tile and the top. From release 1.3 the top is the ECO'd one (metal-only ECO
+``prebin``, built by ``make eco-gds`` on the base's final top), with the base
+tile: its netlist, GDS, SPEF, views and SDC come from
+``$(BUILD)/eco/prebin``, and its chain file and chain description from the
+ECO database, which has one more scan flop in chain 13. The folder holds one subfolder for each level and a
 manifest, ``MANIFEST.json``, that names every file with its level, view,
 corner or mode and md5 sum, together with the commit that was checked out
 and whether the tree differed from it.

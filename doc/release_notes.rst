@@ -1,6 +1,322 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 gives both levels a spare-cell inventory and uses it once, at
+the top, for a functional change made on the routed database without
+touching the base layers, as a fix after tape-out would be made. The base
+(both levels with spares) keeps release 1.2's RTL, outline, die, pins,
+layers, bumps and period. The ECO'd top (variant ``prebin``) withdraws the
+sender's rule 7: a quad that issues after a reset and before the first bin
+start has issued is outside the bin. The hand-off is the ECO'd top with the
+base tile. Release 1.2 builds from commit 785efa3. Release 1.3 is built from
+commit e299032 by ``make signoff`` from a fresh clone with an empty build
+folder (run make-signoff-e299032).
+
+.. list-table:: Verdicts
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff`` (whole run, make-signoff-e299032)
+     - ``signoff run --release`` (same build, release-e299032)
+   * - ``hsr_tile``
+     - SIGNOFF PASS, 29 checks passed
+     - RELTILE
+   * - ``hsr_top``
+     - SIGNOFF PASS, 31 checks passed
+     - RELTOP
+   * - ``hsr_top-prebin``
+     - SIGNOFF PASS, 32 checks passed, the frozen check included
+     - RELECO
+
+Every power run (workload, shift bound, shift after traffic, hot column) of
+both levels, the IR sum and every own script (floorplan and scan targets of
+the base and the ECO, insertion and skew, flat timing, scan flush and scan
+patterns of both levels and of the ECO netlist, four-state reset checks of
+the base and of the ECO netlist with a quad first) passed in the same run.
+
+What changed and why:
+
+- Spare cells, both levels (the specification, section Spare cells). Each
+  module has two INV, two NAND2, two NOR2, one AND2, one OR2, one AOI21, one
+  OAI21, one XOR2, one BUF and one scan flop (SDFHx1), all LVT, with its own
+  tie cell; inputs, the flop's clock, scan enable and scan input are tied
+  low and outputs open. The tile has 16 modules on a 4 x 4 grid of about
+  19.2 um (224 cells, 0.96% of its cells), the top 24 (336 cells): ten in
+  each end, where the intake and the merge are, and one in the middle of
+  each spine column. They go in as a new stage, ``8_spares``, after the ECO
+  stage and before fill, into free sites nearest their grid points, with
+  every other cell locked and only their tie nets routed, so that every
+  stage before it, power recovery included, is release 1.2's (finding S1;
+  the ECO stage's DEFs have release 1.2's md5 sums at both levels), and the
+  spare flops stay out of the scan stitch (finding S4). The inventory is
+  ``doc/spare_cells.rst`` (``make spare-table``); the integration notes say
+  how the next ECO finds and uses a spare.
+- The floorplan check holds the spares' count, masters, tie-off and FIRM
+  placement at both levels, with three new failing cases, and runs on the
+  ECO'd top too (``make check-floorplan-eco``).
+- The metal-only ECO ``prebin`` (``eco/prebin/``): the RTL, reference model
+  and bench changes are patches that ``make eco-sources`` applies to a copy
+  in the build; ``eco/prebin/metal_eco.tcl`` makes the change on the base's
+  final top database; ``signoff/hsr_top-prebin.toml`` signs it off with a
+  ``[frozen]`` table. The flag ``origin_valid``, cleared by reset and set at
+  the edge at which the first bin start issues, qualifies the quad side of
+  the issue logic: each slot's issue valid and the one-tile split test. The
+  gate sits on the issue side, off the rasterizer-port path that binds the
+  top (finding S2), and the flag follows issue, so that a quad accepted
+  before a bin start and issued after the bin start was accepted is outside
+  the bin too (finding S3). The RTL patch puts the gate where the ECO does,
+  and sign-off proves the ECO netlist equal to the patched RTL.
+- ECO cells and nets: six cells of the top's module ``spare_20``, in the
+  middle of column 0's spine (the flop, OAI21 and INV for its next state,
+  OR2 for slot 0, NOR2 and INV for slot 1), 14 nets changed, no cell added,
+  removed, moved or resized. The flop is stitched by metal into top chain
+  13 in column 0 (2,839 to 2,840 flops; the longest chain has 2,844), with
+  its scan enable on ``scan_en`` and its clock on the column-0 tree
+  (finding S5); ``doc/scan_chains_top_prebin.rst`` is the variant's chain
+  description.
+- ECO layers: M1 to M6 and V1 to V5 changed (eleven masks). V6, M7, V7,
+  M8, V8, M9, V9, the pad layer and the base layers are unchanged, which
+  the sign-off ``frozen`` check holds against the base's final DEF (16 of
+  16 items). The routes of the changed nets were guided on M4 and below;
+  the router still used M5 and M6 to reach pins of long existing nets.
+- The documents say which behaviour is the base's and which the ECO's: the
+  interface specification (rule 7, the reset values, including the bin
+  origin's, 0, finding O1), the integration notes (rule 7, spare cells and
+  ECOs), the specification (Quads before the first bin start, Spare cells)
+  and the design review (S1 to S5, O1).
+- Slack tables by mode and corner are printed from a named run's
+  ``report.json`` by ``make slack-tables``; the release 1.2 tables were
+  corrected from make-signoff-785efa3's report (below in Release 1.2).
+- A fresh build needed rules for the stitch's chain files, which the ECO's
+  chain segments read; ``make signoff`` from an empty build folder failed
+  without them.
+
+Worst slack by mode and corner, from the sign-off reports of
+make-signoff-e299032, as ``make slack-tables`` prints them (ps). The base's
+figures moved from release 1.2's only where the spares' tie routes made the
+router move neighbouring wires (40 nets in the tile, 21 in the top); the
+ECO's from the base's only through its own nets.
+
+.. list-table:: hsr_tile, worst slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +26.1
+     - +27.2
+   * - ``func``
+     - TT
+     - +204.8
+     - +16.9
+   * - ``func``
+     - FF
+     - +229.1
+     - +6.6
+   * - ``capture``
+     - SS
+     - +26.1
+     - +27.2
+   * - ``capture``
+     - FF
+     - +229.1
+     - +6.6
+   * - ``shift``
+     - SS
+     - +45.2
+     - +27.2
+   * - ``shift``
+     - FF
+     - +191.4
+     - +6.6
+
+
+.. list-table:: hsr_top, worst slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +30.1
+     - +15.4
+   * - ``func``
+     - TT
+     - +138.6
+     - +9.1
+   * - ``func``
+     - FF
+     - +176.8
+     - +2.2
+   * - ``capture``
+     - SS
+     - +30.1
+     - +15.4
+   * - ``capture``
+     - FF
+     - +176.8
+     - +2.2
+   * - ``shift``
+     - SS
+     - +144.4
+     - +15.4
+   * - ``shift``
+     - FF
+     - +245.3
+     - +2.6
+
+
+.. list-table:: hsr_top-prebin, worst slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +30.6
+     - +15.4
+   * - ``func``
+     - TT
+     - +139.9
+     - +9.1
+   * - ``func``
+     - FF
+     - +178.0
+     - +1.0
+   * - ``capture``
+     - SS
+     - +30.6
+     - +15.4
+   * - ``capture``
+     - FF
+     - +178.0
+     - +1.0
+   * - ``shift``
+     - SS
+     - +144.4
+     - +15.4
+   * - ``shift``
+     - FF
+     - +245.3
+     - +2.6
+
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3 base
+     - 1.3 ECO'd top
+   * - Power, workload: tile and block
+     - 4.139 mW, 44.17 mW
+     - 4.140 mW, 44.18 mW
+     - block 44.18 mW
+   * - Power, shift bound: tile and block
+     - 7.82 mW, 68.02 mW
+     - 7.817 mW, 68.03 mW
+     - not run (the ECO's activity in shift is the base's)
+   * - Power, hot column: tile and block
+     - 8.50 mW, 78.25 mW
+     - 8.501 mW, 78.25 mW
+     - not run
+   * - Placed cells, tile and top's own
+     - 23,429 and 18,700
+     - 23,653 and 19,036 (224 and 336 spares)
+     - 19,036
+   * - Cell area, tile and top's own
+     - 3,801.9 and 2,986.6 um2
+     - 3,826.0 and 3,022.6 um2
+     - 3,022.6 um2
+   * - Worst setup slack, tile and top (sign-off, SS)
+     - +26.1 ps, +28.9 ps
+     - +26.1 ps, +30.1 ps
+     - +30.6 ps
+   * - Worst hold slack, tile and top (FF)
+     - +6.6 ps, +1.6 ps
+     - +6.6 ps, +2.2 ps
+     - +1.0 ps
+   * - Flat timing, setup and hold
+     - +19.0 ps, +3.2 ps
+     - +18.6 ps, +3.2 ps
+     - +18.6 ps, +3.2 ps
+   * - IR sum at 1.25 times, workload, shift bound, hot column
+     - 1.762%, 1.193%, 1.837%
+     - 1.763%, 1.194%, 1.837%
+     - top's own drop as the base's (1.155%)
+
+The spares draw leakage only: the tile's workload power is 4.1396 mW
+against release 1.2's 4.139 mW.
+The block's figure with the ECO counts each tile with the tile's own run.
+
+What was run:
+
+- ``make -j4 signoff SIGNOFF_RECORD=--record`` from a fresh clone of commit
+  e299032 with an empty build folder (run make-signoff-e299032), which
+  renewed ``runs/signoff.csv`` with the figures of the three whole runs.
+- ``signoff run --release`` on ``hsr_tile``, ``hsr_top`` and
+  ``hsr_top-prebin`` on that build (run release-e299032).
+- ``make handoff`` and ``make handoff-test`` on that build (run
+  handoff-e299032).
+- ``make eco-bench-base``, ``make eco-paths`` and ``make spare-table`` on a
+  build of the same flow (trial-p13), and the floorplan check's failing
+  cases (``tests/checks/floorplan_faults.sh``): 21 faults found, 0 missed.
+- ``signoff run signoff/hsr_top-prebin.toml --only
+  lock,design,bench,mutants,coverage`` with the bench of commit e299032 on
+  trial-p13: 5 checks passed.
+- The test command of CI (``.ci/run``) on a fresh clone with an empty HOME
+  (CImake-signoff-e299032).
+
+What was not run:
+
+- ``make model``: the ordering models do not state rule 7. They have no
+  bin origin: a quad is in the bin or outside it by the model's own choice,
+  from the reset state on, so a quad outside the bin before the first bin
+  start, the ECO's behaviour, is already among the traces they explore.
+- No simulation makes a capture after a load, as in earlier releases.
+- The 1.1 column of the slack table of release 1.2 could not be checked
+  against its run: that run's ``report.json`` is no longer on the build
+  machine, and release 1.1 was not rebuilt.
+
+Open items:
+
+- Power recovery keeps all of its changes or none; the run record Release
+  1.3 explains it from the repair's own messages. The fix, recovery in
+  smaller passes so that a pass taken back loses only its share, changes the
+  tile's layout and waits for its next rebuild.
+- The tile's ECO stage puts the lockup latches and the port buffers back to
+  their masters after recovery (7 cells in this build), because the tile's
+  own constraints do not carry the top's need: outside shift the tile's
+  ``scan_out`` ports get a nominal 10% of the period and every output a
+  5 fF load, so recovery saw slack there that the top then missed by 18 ps.
+  The fix at the cause is in the tile's constraints: output delays on
+  ``scan_out`` in ``func`` and ``capture`` that carry the top's path from
+  the tile pin to the next flop or scan port, and the top's wire load on
+  the tile's output ports. It changes the tile's layout and waits for its
+  next rebuild, when the restore step can go.
+- A lone quad before the first bin start can't be told apart at the ports
+  in the base and in the ECO (``eco/prebin/bench.rst``): it gets no return
+  and the first clear rewrites what it touched. The pair rounds tell them
+  apart; the lone-quad round only shows the ECO keeps the ports as the
+  model gives.
+- Sign-off's mutant runs failed once in CI with "Text file busy" on a
+  script that sign-off had just written (commit a8403a3's try). CI now pins
+  every sign-off run to four cores; the fault is in sign-off and was not
+  seen again in the runs listed above.
+- The tile's spares are all free; the top's ``spare_20`` is used. The items
+  of release 1.2 below stand.
+
+
 Release 1.2
 -----------
 
