@@ -5,8 +5,8 @@ Release 1.3 gives both levels spare cells and uses them once, at the top,
 for the metal-only ECO ``prebin``: a quad that issues after a reset and
 before the first bin start has issued is outside the bin (the specification,
 section Quads before the first bin start). The RTL of the base is release
-1.2's. Figures below come from run RUN13 (``make signoff`` with
-``--record`` from a fresh clone of commit COMMIT13 with an empty build
+1.2's. Figures below come from run make-signoff-e299032 (``make signoff`` with
+``--record`` from a fresh clone of commit e299032 with an empty build
 folder) unless another run is named.
 
 Spares
@@ -164,7 +164,9 @@ untouched (finding S2).
 Sign-off
 --------
 
-FIGURES13
+The verdicts, the slack by mode and corner of the three configurations and
+the power are in the release notes, section Release 1.3, taken from the
+sign-off reports of make-signoff-e299032 by ``make slack-tables``.
 
 Power recovery: all of its changes or none
 ------------------------------------------
@@ -195,4 +197,9 @@ items).
 What was run
 ------------
 
-RUNS13
+The runs are listed in the release notes, section Release 1.3, What was
+run. The figures of this record were first read on trial-p13, a build from
+an empty folder of the flow of commit 75d4606 with an earlier version of
+the ECO's bench, whose whole runs gave SIGNOFF PASS on both levels and, on
+the variant, 31 checks passed and a record check that failed for want of a
+recorded row; make-signoff-e299032 repeats them.
