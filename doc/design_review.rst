@@ -423,8 +423,9 @@ flop's data input; and the frozen check's keep list for a metal-only change.
      - medium
      - The flag is set at the edge where the first bin start issues. The
        RTL patch puts the gate exactly where the ECO does.
-     - Bench run ``+test=reset`` of the ECO's bench, which ends with the
-       state-then-bin cases (``run_statebin``); sign-off ``equiv`` of
+     - Bench run ``+test=reset`` of the ECO's bench, whose ``statebin``
+       group (rounds sb1 and sb2) plays the case and fails on the base RTL
+       (``make eco-bench-base``); sign-off ``equiv`` of
        ``hsr_top-prebin`` (the ECO netlist against the patched RTL).
    * - S4
      - The scan stitch takes every cell of the scan master after global
