@@ -561,6 +561,29 @@ the file named in the last column.
      - 
      - 
      - ``power_recovery.rst``
+   * - trial-p13
+     - 75d4606 flow, earlier ECO bench (not committed)
+     - both and ECO
+     - ``make signoff`` from an empty build folder, tile PASS (29), top PASS (31), ECO 31 passed and the record check failed for want of a row; every power run and own script passed; ECO-stage DEFs with release 1.2's md5 sums
+     - +26.1 / +30.1 / +30.6
+     - 0
+     - +6.6 / +2.2 / +1.0
+     - 
+     - 0
+     - 3,826 / 3,023
+     - ``release_1_3.rst``
+   * - make-signoff-e299032
+     - e299032, fresh clone, empty build
+     - both and ECO
+     - ``make signoff`` with ``--record``; final DEFs of all three with trial-p13's md5 sums; VERDICT13
+     - +26.1 / +30.1 / +30.6
+     - 0
+     - +6.6 / +2.2 / +1.0
+     - 
+     - 0
+     - 3,826 / 3,023
+     - ``release_1_3.rst``
+
 Cell areas of sign-off runs are sign-off's ``cell_area_um2``; those of flow
 runs are the final report's cells and taps. The power of a trial run is
 sign-off's on its finished layout (``--only power``), the tile's own or the

@@ -69,7 +69,28 @@ On the base RTL
 ``make eco-bench-base`` runs each task alone with the patched model and bench
 on the base RTL and on the patched RTL. The pair tasks (``firstpair``,
 ``statebin``, ``midreset``) fail on the base, where a pair of early quads for
-one tile splits and the ready falls a cycle early, and pass on the patch.
+one tile splits, so the ready is low at an edge where the model's ready
+rule gives high, and pass on the patch.
+
+From its run on trial-p13 (the build named in the run record Release 1.3),
+with the bench of commit e299032:
+
+.. code-block:: text
+
+   firstpair on the base RTL: fail (wanted fail) ok
+       BENCH FAIL: edge 13: rast ready is 0, the ready rule gives 1
+   firstpair on the eco RTL: pass (wanted pass) ok
+   statebin on the base RTL: fail (wanted fail) ok
+       BENCH FAIL: edge 67: rast ready is 0, the ready rule gives 1
+   statebin on the eco RTL: pass (wanted pass) ok
+   midreset on the base RTL: fail (wanted fail) ok
+       BENCH FAIL: edge 114: rast ready is 0, the ready rule gives 1
+   midreset on the eco RTL: pass (wanted pass) ok
+   firstquad on the base RTL: pass (wanted any) ok
+   firstquad on the eco RTL: pass (wanted pass) ok
+
+With ``firstquad`` listed as a pair round the target failed, as it must
+(``firstquad on the base RTL: pass (wanted fail) WRONG``).
 
 ``firstquad`` passes on both. A lone early quad in the base reaches a tile,
 whose samples go PENDING, but it gets no return and so no result, and the
