@@ -274,8 +274,9 @@ What was run:
 - ``signoff run signoff/hsr_top-prebin.toml --only
   lock,design,bench,mutants,coverage`` with the bench of commit e299032 on
   trial-p13: 5 checks passed.
-- The test command of CI (``.ci/run``) on a fresh clone with an empty HOME
-  (CImake-signoff-e299032).
+- The test command of CI (``.ci/run``) on a fresh clone of commit 5e4d0d0
+  with an empty HOME: 7 passed, 0 failed, in 1,046 s on a machine running
+  sign-off beside it.
 
 What was not run:
 
