@@ -256,7 +256,8 @@ ECO's from the base's only through its own nets.
      - top's own drop as the base's (1.155%)
 
 The spares draw leakage only: the tile's workload power is 4.1396 mW
-against release 1.2's 4.139 mW.
+against release 1.2's 4.1392 mW (``runs/signoff.csv`` before and after its
+renewal).
 The block's figure with the ECO counts each tile with the tile's own run.
 
 What was run:
