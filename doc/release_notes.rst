@@ -22,20 +22,22 @@ folder (run make-signoff-e299032).
      - ``make signoff`` (whole run, make-signoff-e299032)
      - ``signoff run --release`` (same build, release-e299032)
    * - ``hsr_tile``
-     - SIGNOFF PASS, 29 checks passed
-     - RELTILE
+     - SIGNOFF PASS, 28 checks passed, the record written
+     - SIGNOFF PASS, 29 checks passed under the release bars (mutants 30 of 30, control 18 of 20)
    * - ``hsr_top``
-     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 30 checks passed, the record written
      - RELTOP
    * - ``hsr_top-prebin``
-     - SIGNOFF PASS, 32 checks passed, the frozen check included
+     - SIGNOFF PASS, 31 checks passed, the frozen check included, the record written
      - RELECO
 
 Every power run (workload, shift bound, shift after traffic, hot column) of
 both levels, the IR sum and every own script (floorplan and scan targets of
 the base and the ECO, insertion and skew, flat timing, scan flush and scan
 patterns of both levels and of the ECO netlist, four-state reset checks of
-the base and of the ECO netlist with a quad first) passed in the same run.
+the base and of the ECO netlist with a quad first) passed in the same run,
+in 1 h 53 min. Its final DEFs have the md5 sums of trial-p13's (run record
+Release 1.3).
 
 What changed and why:
 

@@ -575,7 +575,7 @@ the file named in the last column.
    * - make-signoff-e299032
      - e299032, fresh clone, empty build
      - both and ECO
-     - ``make signoff`` with ``--record``; final DEFs of all three with trial-p13's md5 sums; VERDICT13
+     - ``make signoff`` with ``--record``; final DEFs of all three with trial-p13's md5 sums; tile PASS (28 and the record written), top PASS (30), ECO PASS (31, frozen 16 of 16); every power run, the IR sum and all 14 own scripts passed, 1 h 53 min
      - +26.1 / +30.1 / +30.6
      - 0
      - +6.6 / +2.2 / +1.0
