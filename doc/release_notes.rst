@@ -26,10 +26,10 @@ folder (run make-signoff-e299032).
      - SIGNOFF PASS, 29 checks passed under the release bars (mutants 30 of 30, control 18 of 20)
    * - ``hsr_top``
      - SIGNOFF PASS, 30 checks passed, the record written
-     - RELTOP
+     - started on the same build; not finished when this table was written
    * - ``hsr_top-prebin``
      - SIGNOFF PASS, 31 checks passed, the frozen check included, the record written
-     - RELECO
+     - started on the same build; not finished when this table was written
 
 Every power run (workload, shift bound, shift after traffic, hot column) of
 both levels, the IR sum and every own script (floorplan and scan targets of
