@@ -26,10 +26,10 @@ folder (run make-signoff-e299032).
      - SIGNOFF PASS, 29 checks passed under the release bars (mutants 30 of 30, control 18 of 20)
    * - ``hsr_top``
      - SIGNOFF PASS, 30 checks passed, the record written
-     - started on the same build; not finished when this table was written
+     - SIGNOFF PASS, 31 checks passed under the release bars (mutants 30 of 30, control 20 of 20)
    * - ``hsr_top-prebin``
      - SIGNOFF PASS, 31 checks passed, the frozen check included, the record written
-     - started on the same build; not finished when this table was written
+     - SIGNOFF PASS, 32 checks passed under the release bars (frozen 16 of 16, mutants 30 of 30, control 20 of 20)
 
 Every power run (workload, shift bound, shift after traffic, hot column) of
 both levels, the IR sum and every own script (floorplan and scan targets of
@@ -270,7 +270,12 @@ What was run:
 - ``signoff run --release`` on ``hsr_tile``, ``hsr_top`` and
   ``hsr_top-prebin`` on that build (run release-e299032).
 - ``make handoff`` and ``make handoff-test`` on that build (run
-  handoff-e299032).
+  handoff-e299032): the SDC check agreed in 14 of 14 cases, the manifest
+  lists 38 files (at e299032, the tree differing only in the renewed
+  ``runs/signoff.csv``), the top's netlist is the ECO's (same md5 sum as
+  the variant's final netlist), and every bad input of the SDC check failed
+  it. The record checks of the three release runs passed (20 of 20 items
+  each) against the renewed ``runs/signoff.csv``.
 - ``make eco-bench-base``, ``make eco-paths`` and ``make spare-table`` on a
   build of the same flow (trial-p13), and the floorplan check's failing
   cases (``tests/checks/floorplan_faults.sh``): 21 faults found, 0 missed.

@@ -583,6 +583,28 @@ the file named in the last column.
      - 0
      - 3,826 / 3,023
      - ``release_1_3.rst``
+   * - release-e299032
+     - e299032, build of make-signoff-e299032
+     - both and ECO
+     - ``signoff run --release``, tile PASS (29; mutants 30 of 30, control 18 of 20), top PASS (31; 30 of 30, 20 of 20), ECO PASS (32; frozen 16 of 16, 30 of 30, 20 of 20); record checks 20 of 20 each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_3.rst``
+   * - handoff-e299032
+     - e299032, build of make-signoff-e299032
+     - both
+     - ``make handoff`` (SDC check 14 of 14, manifest of 38 files, the ECO'd top with the base tile) and ``make handoff-test`` passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_3.rst``
 
 Cell areas of sign-off runs are sign-off's ``cell_area_um2``; those of flow
 runs are the final report's cells and taps. The power of a trial run is
