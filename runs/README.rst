@@ -619,6 +619,8 @@ before the first full pass, and the whole sign-off runs of both levels at
 b9f915c passed on it. From here on an RTL change needs a reason from a report,
 a review finding or a failing test, named in its commit and in a record here.
 At freeze the tile's outline is 77.76 x 77.76 um and the die 364.608 x
-196.560 um. ``signoff.csv`` holds the figures of both whole runs of
-record-736cf1b at release 1.2, written by ``--record``; before that it held
+196.560 um. ``signoff.csv`` holds the figures of the three whole runs of
+make-signoff-e299032 at release 1.3 (the tile, the top and the ECO'd top),
+written by ``--record``; at release 1.2 it held those of both whole runs of
+record-736cf1b; before that it held
 those of record-1e71033 and, earlier, of the whole runs at b9f915c.
