@@ -252,7 +252,7 @@ $(TILE)/pnr/8_spares.odb: $(TILE)/pnr/8_spares.md5
 	$(call run,$(TILE),$(TILE_ENV),flow/spares.tcl,8_spares)
 
 $(eval $(call stamp,$(TILE)/pnr/9_final,$(TILE)/pnr/8_spares.odb $(TILE_SDC) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TILE_ENV)))
-$(TILE)/pnr/9_final.odb $(TILE)/pnr/9_final.def $(TILE)/pnr/9_final.v &: $(TILE)/pnr/9_final.md5
+$(TILE)/pnr/9_final.odb $(TILE)/pnr/9_final.def $(TILE)/pnr/9_final.v $(TILE)/pnr/9_final.spef &: $(TILE)/pnr/9_final.md5
 	$(call run,$(TILE),$(TILE_ENV),flow/finish.tcl,9_final)
 
 $(eval $(call stamp,$(TILE)/gds/inputs,$(TILE)/pnr/9_final.def flow/gds.py,$(GDS_ENV)))
@@ -326,7 +326,7 @@ $(TOP)/pnr/8_spares.odb: $(TOP)/pnr/8_spares.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/spares.tcl,8_spares)
 
 $(eval $(call stamp,$(TOP)/pnr/9_final,$(TOP)/pnr/8_spares.odb $(TOP_SDC) $(TILE_LAYOUT_VIEWS) $(COMMON_SCRIPTS) flow/finish.tcl flow/report.tcl,$(TOP_ENV)))
-$(TOP)/pnr/9_final.odb $(TOP)/pnr/9_final.def $(TOP)/pnr/9_final.v &: $(TOP)/pnr/9_final.md5
+$(TOP)/pnr/9_final.odb $(TOP)/pnr/9_final.def $(TOP)/pnr/9_final.v $(TOP)/pnr/9_final.spef &: $(TOP)/pnr/9_final.md5
 	$(call run,$(TOP),$(TOP_ENV),flow/finish.tcl,9_final)
 
 # The tiles' own layout goes into the top's GDS

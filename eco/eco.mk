@@ -33,7 +33,7 @@ $(ECO)/segments.txt: $(TOP)/pnr/chains.json scripts/eco_chains.py
 
 $(eval $(call stamp,$(ECO)/pnr/9_final,$(TOP)/pnr/9_final.odb $(ECO)/segments.txt $(TOP_SDC) $(TILE_VIEWS) \
 	$(COMMON_SCRIPTS) eco/$(ECO_NAME)/metal_eco.tcl flow/report.tcl,$(ECO_ENV)))
-$(ECO)/pnr/9_final.odb $(ECO)/pnr/9_final.def $(ECO)/pnr/9_final.v $(ECO)/reports/eco_$(ECO_NAME).stitch &: $(ECO)/pnr/9_final.md5
+$(ECO)/pnr/9_final.odb $(ECO)/pnr/9_final.def $(ECO)/pnr/9_final.v $(ECO)/pnr/9_final.spef $(ECO)/reports/eco_$(ECO_NAME).stitch &: $(ECO)/pnr/9_final.md5
 	$(call run,$(ECO),$(ECO_ENV),eco/$(ECO_NAME)/metal_eco.tcl,eco_$(ECO_NAME))
 
 eco-layout: $(ECO)/pnr/9_final.odb
