@@ -2,21 +2,23 @@
 
 .PHONY: clock-insertion
 
-# Final layouts of both levels, and the commit they were built from
+# Final layouts of both levels, and the commit they were built from. The
+# top is the one handed off, with its metal-only ECO.
 INSERTION_BUILD ?= $(BUILD)
+INSERTION_TOP ?= $(INSERTION_BUILD)/eco/$(ECO_NAME)/pnr
 INSERTION_OUT ?= $(BUILD)/integration
 INSERTION_CORNERS ?= ss ff
 BUILD_COMMIT ?= $(shell git rev-parse --short HEAD)
 INSERTION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) \
 	RESULTS_DIR=$(INSERTION_OUT) REPORTS_DIR=$(INSERTION_OUT) DESIGN=hsr_top SDC_FILE=constraints/hsr_top.sdc \
-	TOP_NETLIST=$(INSERTION_BUILD)/hsr_top/pnr/9_final.v TILE_NETLIST=$(INSERTION_BUILD)/hsr_tile/pnr/9_final.v \
-	TOP_SPEF=$(INSERTION_BUILD)/hsr_top/pnr/9_final.spef TILE_SPEF=$(INSERTION_BUILD)/hsr_tile/pnr/9_final.spef \
+	TOP_NETLIST=$(INSERTION_TOP)/9_final.v TILE_NETLIST=$(INSERTION_BUILD)/hsr_tile/pnr/9_final.v \
+	TOP_SPEF=$(INSERTION_TOP)/9_final.spef TILE_SPEF=$(INSERTION_BUILD)/hsr_tile/pnr/9_final.spef \
 	BUILD_COMMIT=$(BUILD_COMMIT)
 
 # Insertion delay from every clock pin, flat through the tiles
 # A session times one corner, so the corners run one after the other, and
 # each writes a table for the integration notes.
-clock-insertion: $(INSERTION_BUILD)/hsr_top/pnr/9_final.v $(INSERTION_BUILD)/hsr_tile/pnr/9_final.v
+clock-insertion: $(INSERTION_TOP)/9_final.v $(INSERTION_BUILD)/hsr_tile/pnr/9_final.v
 	@mkdir -p $(INSERTION_OUT)
 	@for corner in $(INSERTION_CORNERS); do \
 	  rm -f $(INSERTION_OUT)/clock_insertion_$$corner.rst; \
