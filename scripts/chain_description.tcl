@@ -352,7 +352,7 @@ With the last load edge at 0 ns, one pattern runs as follows:
      - Event
    * - 0 ns
      - ``clk`` rises for the last shift of the load
-   * - 0.2 ns
+   * - 0.4 ns
      - ``scan_en`` falls
    * - 2 ns
      - ``clk`` falls
@@ -400,17 +400,27 @@ clocks run at 4 ns, 1 ns apart:
      - 1 ns of the next cycle
 
 A shift cycle runs from a ``scan_clk0`` rising edge to the next, and every
-column shifts once in it, west to east. These rules hold for the tester:
+column shifts once in it, west to east. These rules hold for the tester, with
+every time at the pins:
 
-- ``scan_en`` may change only after a ``scan_clk3`` rising edge and must have
-  settled before the next ``scan_clk0`` rising edge, so that all four
-  columns see one value in each shift cycle.
+- ``scan_en`` changes only between @SCAN_EN_OPEN@ and @SCAN_EN_CLOSE@ ns after a ``scan_clk3``
+  rising edge. It then settles at every register before the next
+  ``scan_clk0`` rising edge, so that all four columns see one value in each
+  shift cycle.
 - ``clk`` stays low for the whole load and unload.
 - ``scan_in`` is taken at each ``scan_clk0`` rising edge. The next bit is
-  applied between 0 and 1.6 ns after that edge.
+  applied between @SCAN_IN_OPEN@ and @SCAN_IN_CLOSE@ ns after that edge.
 - ``scan_out`` comes from the lockup latch of the column 3 tile. It changes
   2 ns after a ``scan_clk3`` rising edge and is strobed at the next
   ``scan_clk3`` rising edge.
+
+Sign-off times ``scan_in`` with a budget of 1.6 ns and ``scan_en`` with one
+of 0.3 ns, counted from the clock at a reference register near the mean
+arrival of its column, the early arrival for hold and the late one for
+setup. The edge reaches those registers @ARRIVALS@ after the pin, so each
+window opens at the latest early arrival over SS and FF and closes one
+budget after the earliest late arrival. A change at the edge itself would
+reach the first flops of the chains before their clock does.
 
 A bit applied at ``scan_in`` before shift cycle n is strobed at
 ``scan_out`` at the ``scan_clk3`` edge of cycle n + L, where L is the chain
@@ -433,9 +443,9 @@ the column's shift clock, so a ``clk`` edge that comes while a shift clock is
 still high makes no edge at that column, and the column misses the capture.
 The last shift clock to fall is ``scan_clk3``, 5 ns after the ``scan_clk0``
 edge of the last load cycle, and the column clock must then stay low for the
-minimum pulse width of its registers (up to 157 ps at SS). At SS ``clk``
-reaches the OR gates at least 44 ps later than a shift clock's fall, measured
-from the pins, so the capture edge may come from 5.12 ns on. We take 5.2 ns as
+minimum pulse width of its registers (up to @LOW_TIME@ ps at SS). At SS ``clk``
+reaches the OR gates at least @GATE_GAP@ ps later than a shift clock's fall, measured
+from the pins, so the capture edge may come from @EARLIEST_CAPTURE@ ns on. We take 5.2 ns as
 the earliest legal capture edge. The table gives that timing, with the last
 load edge of ``scan_clk0`` at 0 ns:
 
@@ -447,7 +457,9 @@ load edge of ``scan_clk0`` at 0 ns:
    * - 0 ns
      - ``scan_clk0`` rises for the last shift of the load
    * - 3 ns
-     - ``scan_clk3`` rises, and ``scan_en`` may fall
+     - ``scan_clk3`` rises
+   * - @SCAN_EN_FALL_FROM@ to @SCAN_EN_FALL_TO@ ns
+     - ``scan_en`` may fall
    * - 4 ns
      - ``scan_en`` has settled low at every register
    * - 5 ns
@@ -484,11 +496,11 @@ has fallen and still 1 ns before the unload. One pattern runs as follows:
      - 2, 3, 4 and 5 ns
      - 2, 3, 4 and 5 ns
    * - ``scan_en`` falls
-     - 3.2 ns
-     - 3.2 ns
+     - 3.4 ns
+     - 3.4 ns
    * - The functional inputs change
-     - 3.3 ns
-     - 3.3 ns
+     - 3.5 ns
+     - 3.5 ns
    * - ``clk`` rises, the capture edge
      - 5.2 ns
      - 6.5 ns
@@ -524,6 +536,46 @@ timing of the shift and capture modes.
 set high [expr {$::env(CORE_PERIOD_PS) / 2.0}]
 set times [list @HIGH@ [format %.2f $high] \
     @EARLY_FALL@ [format %.3f [expr {5.2 + $high / 1000}]] @LATE_FALL@ [format %.3f [expr {6.5 + $high / 1000}]]]
+
+# Tester windows in shift
+# The arrivals (ps after the pin edge, early and late at SS and FF) are
+# those that the hand-off constraints of the release 1.3 build name for the
+# reference registers of scan_clk0 and scan_clk3 (make handoff, in each
+# file's header). They are the ECO'd top's. The base top's differ by at most
+# 0.3 ps and give the same windows. They are typed in here, so they must be
+# read again from those headers after a layout change.
+set reference_arrivals {
+    scan_clk0 {ss {300.5 346.8} ff {169.6 194.2}}
+    scan_clk3 {ss {296.4 342.5} ff {164.2 188.7}}
+}
+proc window {clock budget} {
+    set early {}
+    set late {}
+    dict for {corner arrival} [dict get $::reference_arrivals $clock] {
+        lappend early [lindex $arrival 0]
+        lappend late [lindex $arrival 1]
+    }
+    set open [expr {ceil([tcl::mathfunc::max {*}$early] / 10.0) / 100.0}]
+    set close [expr {floor(([tcl::mathfunc::min {*}$late] + $budget) / 10.0) / 100.0}]
+    return [list [format %.2f $open] [format %.2f $close]]
+}
+lassign [window scan_clk0 1600] scan_in_open scan_in_close
+lassign [window scan_clk3 300] scan_en_open scan_en_close
+set arrivals [concat {*}[lmap {clock corners} $reference_arrivals {concat {*}[dict values $corners]}]]
+lappend times @SCAN_IN_OPEN@ $scan_in_open @SCAN_IN_CLOSE@ $scan_in_close \
+    @SCAN_EN_OPEN@ $scan_en_open @SCAN_EN_CLOSE@ $scan_en_close \
+    @SCAN_EN_FALL_FROM@ [format %.2f [expr {3 + $scan_en_open}]] @SCAN_EN_FALL_TO@ [format %.2f [expr {3 + $scan_en_close}]] \
+    @ARRIVALS@ [format "%.0f to %.0f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# Capture window
+# Minimum low time of clk in the top's timing view at SS, and the earliest
+# clk rise and latest shift clock fall at the column OR gates at SS (ps
+# after the pins), from the release 1.3 build (make handoff and make
+# clock-insertion on the ECO'd top).
+set low_time 157.3
+set gate_gap [expr {118.2 - 76.5}]
+lappend times @LOW_TIME@ [format %.0f $low_time] @GATE_GAP@ [format %.0f $gate_gap] \
+    @EARLIEST_CAPTURE@ [format %.2f [expr {ceil((5000 + $low_time - $gate_gap) / 10.0) / 100.0}]]
 set shift_tile [string map $times $shift_tile]
 set shift_top [string map $times $shift_top]
 

@@ -9,8 +9,12 @@ module hsr_scan_pattern_tb;
   localparam realtime SHIFT_HIGH = 2.0;
   localparam realtime FIRST_CYCLE = 4.0;
   localparam realtime STROBE = 3.5;
-  localparam realtime SCAN_EN_FALL = 3.2;
-  localparam realtime INPUTS_CHANGE = 3.3;
+  // Shift-mode timing lets scan_en and the east inputs change only once the
+  // edge has reached scan_clk3's reference register, 0.30 ns after the pin
+  // at SS, and scan_en no later than 0.48 ns, so they change at 0.4 and
+  // 0.5 ns after that pin.
+  localparam realtime SCAN_EN_FALL = 3.4;
+  localparam realtime INPUTS_CHANGE = 3.5;
   localparam realtime EARLY_CAPTURE = 5.2;
   localparam realtime LATE_CAPTURE = 6.5;
   localparam realtime OUTPUT_STROBE = 0.2;
