@@ -45,12 +45,14 @@ set result_inputs [get_ports res_credit]
 set result_outputs [get_ports {res_valid res_index* res_tag* res_mask*}]
 
 # Quad, return and result interfaces, reset
-# Every functional port meets a register in the column's part of the spine
-# beside the tile: the crossbar registers for quads and returns, the reset
-# stage, and the result and credit registers. The spine gets 40% of the
-# period for a clock-to-output or a setup time and the wire to the pin, and
-# the tile keeps 60% for its buffers and for the reset tree, which reaches
-# every flop. Shift keeps the same shares of its own period.
+# Every functional input comes from a register in the column's part of the
+# spine beside the tile: the crossbar registers for quads and returns, the
+# reset stage and the credit register. The result outputs have no register
+# beside the tile and drive the merge's buffer at the east end directly.
+# The outside gets 40% of the period for a clock-to-output or a setup time
+# and the wire to the pin, and the tile keeps 60% for its buffers and for
+# the reset tree, which reaches every flop. Shift keeps the same shares of
+# its own period.
 set budget [expr {0.4 * $period}]
 foreach inputs [list $quad_inputs $return_inputs $result_inputs [get_ports rst]] {
     set_input_delay {*}$outside -max $budget $inputs
