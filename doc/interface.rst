@@ -3,8 +3,10 @@ Interface
 
 This page gives everything that can be seen at the ports of ``hsr_top`` and
 ``hsr_tile``, cycle by cycle, so that the block can be verified from it. The
-design and its reasons are in the specification. Constants named here
-(``QUAD_COLS``, ``CLEAR_WAIT`` and so on) are defined in ``rtl/hsr_pkg.sv``.
+design and its reasons are in the specification. Constants named here are
+defined in ``rtl/hsr_pkg.sv``: ``QUAD_COLS`` = ``QUAD_ROWS`` = 4,
+``CLEAR_WAIT`` = 4, ``RESULT_PLACES`` = 16, ``RESULT_CREDITS`` = 6,
+``ORDER_DEPTH`` = 32 and ``SURV_FIFO_DEPTH`` = 4.
 
 All transfers use valid and ready. A transfer happens on a rising edge of
 ``clk`` where both are high. We number edges and say "accepted at edge e".
@@ -24,7 +26,8 @@ Top ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.2 GHz (1.125 GHz in release 1.0)
+     - Core clock, 1.2 GHz (1.125 GHz in release 1.0). It may stop, high or
+       low, between any two edges
    * - ``rst_n``
      - in
      - 1
@@ -433,7 +436,9 @@ starts have brought the bin number round to the same value. A return whose mask
 is zero gives no survivor. The k-th survivor after reset goes out on slot k
 mod 2, so the consumer reads the slots alternately, and each slot's
 survivors are in order. Each slot has its own queue of ``SURV_FIFO_DEPTH``, so
-one slot can stall while the other runs until the merge needs it.
+one slot can stall while the other runs until the merge needs it. The merge
+retires a survivor at edge e only when its slot's queue held fewer than
+``SURV_FIFO_DEPTH`` survivors after edge e - 1.
 
 Rules for the sender
 --------------------
@@ -449,16 +454,19 @@ Rules for the sender
 3. A bin start is accepted at a later edge than every return of the previous
    bin.
 4. Tags are accepted in primitive order: each quad's tag is equal to or at most
-   511 ahead of the previous one.
-5. Exactly one return is sent for each quad accepted in the bin, carrying
-   the quad's tile and quad index. Shaders never discard samples.
+   511 ahead of the previous one. A primitive sends at most one quad for each
+   quad position of a bin.
+5. Exactly one return is sent for each quad accepted in the bin since the
+   latest reset, carrying the quad's tile and quad index. Shaders never
+   discard samples.
 6. State packets come only between primitives: no state packet is accepted
    between two quads with one tag.
 7. Base design only (releases up to 1.2 and the 1.3 base): after a reset, a
-   bin start is accepted before the first quad. The bin origin resets to
-   (0, 0), so in the base a quad accepted before the first bin start is mapped
-   against that origin and can reach a tile whose samples no clear has
-   written since the reset. The ECO'd design (release 1.3 with the metal-only
+   bin start is accepted before the first quad, at an earlier edge or in slot
+   0 of the first quad's pair. The bin origin resets to (0, 0), so in the
+   base a quad accepted before the first bin start is mapped against that
+   origin and can reach a tile whose samples no clear has written since the
+   reset. The ECO'd design (release 1.3 with the metal-only
    ECO ``prebin``) withdraws this rule: a quad that issues after a reset and
    before the first bin start has issued is outside the bin. It is taken
    under the same ready rule, counted into N for tag extension, issues as a
@@ -520,7 +528,9 @@ one edge later still. While the internal reset is high, every ready and every
 ``surv*_valid`` is low. The readies rise at the first edge at which the
 internal reset is low, so the first transfer happens at the edge after that.
 No port accepts a transfer while logic behind it is in reset. There is one
-clock domain in functional mode, so there is one reset.
+clock domain in functional mode, so there is one reset. A return held on a
+slot when ``rst_n`` falls is withdrawn, and no return is sent after a reset
+for a quad accepted before it.
 
 Reset values that the sender can see: the bin origin is (0, 0), the bin
 number 0, the depth function LESS with bound mode none, and N is 0. In the ECO'd design the intake also clears its origin flag, which the
