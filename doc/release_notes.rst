@@ -292,7 +292,6 @@ What was not run:
   bin origin: a quad is in the bin or outside it by the model's own choice,
   from the reset state on, so a quad outside the bin before the first bin
   start, the ECO's behaviour, is already among the traces they explore.
-- No simulation makes a capture after a load, as in earlier releases.
 - The 1.1 column of the slack table of release 1.2 could not be checked
   against its run: that run's ``report.json`` is no longer on the build
   machine, and release 1.1 was not rebuilt.
