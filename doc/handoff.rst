@@ -62,11 +62,11 @@ project's constraints give it. Other paths to that port may then read a
 little better or worse than in the project's constraints, never the port's
 worst.
 
-The arrival differs by corner. For example, the tile's ``clk`` reached its
-reference register between 192 and 227 ps at SS and between 107 and 126 ps at
-FF (``make handoff`` at 8078a8e). We therefore write one file for each mode
-and corner, and each file names its reference register and arrival in its
-header. Times are in ps and capacitances in fF.
+The arrival differs by corner. For example, the tile's ``clk`` reaches its
+reference register between 196.4 and 235.7 ps at SS and between 108.7 and
+128.9 ps at FF in release 1.3 (run handoff-6ffddb2). We therefore write one
+file for each mode and corner, and each file names its reference register
+and arrival in its header. Times are in ps and capacitances in fF.
 
 Every file is read back on its own in a fresh session of its corner, on
 the handed-off netlist and SPEF (the top with the tile's Liberty view of

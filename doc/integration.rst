@@ -11,10 +11,10 @@ parasitics, LEF, Liberty views, GDS and constraints, and with those of the
 tile, which ``make handoff`` gathers as the hand-off views describe. Supply
 enters only through 32 bumps over the block.
 
-Every figure below comes from the clean rebuild of commit 863f80f, the
-build that the run record Clean rebuild and sign-off describes, unless a
-table says otherwise. Its layout is the same as that of commit b9f915c. The
-tables of clock insertion are printed by ``make
+Every figure below comes from one build of release 1.3, the base tile with
+the ECO'd top: the build of commit 6ffddb2 (run make-signoff-6ffddb2), whose
+final layouts have the md5 sums of the release build's (run
+make-signoff-e299032). The tables of clock insertion are printed by ``make
 clock-insertion``, which times the final netlists and parasitics of both
 levels flat, one corner a session.
 
@@ -37,46 +37,48 @@ are in um from the south-west corner of the die.
      - ``shift`` (ps)
    * - Rasterizer slot 0
      - ``rast0_valid``, ``rast0_data[127:0]`` in, ``rast0_ready`` out
-     - west edge, M6, y 92.4 to 108.9
+     - west edge, M6, y 92.9 to 109.4
      - 356
      - 1,600 from ``scan_clk0``
    * - Rasterizer slot 1
      - ``rast1_valid``, ``rast1_data[127:0]`` in, ``rast1_ready`` out
-     - west edge, M4, y 93.3 to 105.7
+     - west edge, M4, y 93.8 to 106.1
      - 356
      - 1,600 from ``scan_clk0``
    * - Return slot 0
      - ``ret0_valid``, ``ret0_data[111:0]`` in, ``ret0_ready`` out
-     - east edge, M4, y 90.4 to 101.2
+     - east edge, M4, y 93.3 to 104.1
      - 445
      - 1,600 from ``scan_clk3``
    * - Return slot 1
      - ``ret1_valid``, ``ret1_data[111:0]`` in, ``ret1_ready`` out
-     - east edge, M6, y 86.2 to 100.7
+     - east edge, M6, y 91.6 to 106.1
      - 445
      - 1,600 from ``scan_clk3``
    * - Survivor slot 0
      - ``surv0_ready`` in, ``surv0_valid``, ``surv0_data[47:0]`` out
-     - east edge, M6, y 115.7 to 121.9
+     - east edge, M6, y 113.6 to 119.9
      - 400
      - 1,600 from ``scan_clk3``
    * - Survivor slot 1
      - ``surv1_ready`` in, ``surv1_valid``, ``surv1_data[47:0]`` out
-     - east edge, M6, y 144.2 to 150.5
+     - east edge, M6, y 144.0 to 150.2
      - 400
      - 1,600 from ``scan_clk3``
    * - Scan chains
      - ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
      - ``scan_in`` on the west edge, ``scan_out`` on the east edge, M4 and
        M6, spread over the height
-     - 88.9, a nominal budget, as the chains carry no data
+     - 83.3, a nominal budget, as the chains carry no data
      - 1,600, ``scan_in`` from ``scan_clk0`` and ``scan_out`` from
-       ``scan_clk3``
+       ``scan_clk3``, so ``scan_in`` changes 0.31 to 1.79 ns after the
+       ``scan_clk0`` pin edge
    * - Scan enable
      - ``scan_en`` in
      - south edge, M7, x 183.6
      - held at 0
-     - 300 from ``scan_clk3``
+     - 300 from ``scan_clk3``, so it changes 0.30 to 0.48 ns after the
+       ``scan_clk3`` pin edge
    * - Reset
      - ``rst_n`` in, active low
      - south edge, M7, x 181.0
@@ -93,22 +95,51 @@ The two delay columns give the budget outside the block, the largest input or
 output delay of the constraints. The smallest is 0 for every port, so an input
 must hold until the clock edge reaches the block's registers. Each budget
 counts from the clock arrival at a reference register near the mean of the
-block's registers. Sign-off's mean over the port registers is 363.5 ps after
-the ``clk`` pin at SS and 209.2 ps at FF (``scan_clk0`` 314.8 and 180.4 ps,
-``scan_clk3`` 311.7 and 177.0 ps), and the hand-off constraints name the exact
-register and arrival for each mode and corner (Hand-off views, section
-Constraints). For example, a rasterizer flop whose clock is balanced to that
-arrival must get ``rast0_data`` to the pin by 363.5 + 356 = 719.5 ps after the
-``clk`` pin edge at SS. A neighbour whose clock comes earlier or later than
-the block's registers moves its margin by the difference.
+block's registers, the early arrival for hold and the late one for setup. The
+hand-off constraints name that register and fold its arrival into every
+delay, one file for each mode and corner (Hand-off views, section
+Constraints). The arrivals are these:
+
+.. list-table:: Reference arrivals (ps after the edge at the clock pin)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - ``func``, ``capture``
+     - ``clk``
+     - 355.1
+     - 409.9
+     - 198.1
+     - 227.8
+   * - ``shift``
+     - ``scan_clk0``
+     - 300.5
+     - 346.8
+     - 169.6
+     - 194.2
+   * - ``shift``
+     - ``scan_clk3``
+     - 296.4
+     - 342.5
+     - 164.2
+     - 188.7
+
+For example, a rasterizer flop whose clock is balanced to that register must
+get ``rast0_data`` to the pin by 409.9 + 356 = 765.9 ps after the ``clk`` pin
+edge at SS, and hold it until 355.1 ps after the edge. A neighbour whose clock
+comes earlier or later than the block's registers moves its margin by the
+difference. At the pins of a tester, which has no such clock, the shift
+windows of section Scan follow from these arrivals over both corners.
 
 The constraints drive every input with a ``BUFx4_ASAP7_75t_R`` and load every
 output with 5 fF. By the top's timing view at SS, the data and handshake
-inputs present 0.6 to 4.6 fF, ``clk`` 13.3 fF, each ``scan_clk<c>`` 10.5 to
-10.9 fF, ``scan_en`` 12.8 fF and ``rst_n`` 10.4 fF, and every output may
+inputs present 0.4 to 4.8 fF, ``clk`` 12.5 fF, each ``scan_clk<c>`` 10.0 to
+11.1 fF, ``scan_en`` 9.5 fF and ``rst_n`` 9.9 fF, and every output may
 drive up to 92 fF.
-
-Pins, budgets and capacitances are from the build of commit 863f80f.
 
 Rules for the sender
 --------------------
@@ -124,14 +155,16 @@ of the interface specification, section Rules for the sender. In short:
 3. A bin start comes after the returns of its bin. It is accepted at a later
    edge than every return of the previous bin.
 4. Tags are accepted in primitive order, each equal to the one before or at
-   most 511 ahead of it.
-5. Exactly one return is sent for each quad accepted in the bin, and shaders
-   never discard samples.
+   most 511 ahead of it. A primitive sends at most one quad for each quad
+   position of a bin.
+5. Exactly one return is sent for each quad accepted in the bin since the
+   latest reset, and shaders never discard samples.
 6. State packets come only between primitives.
 7. Base design only: after every reset, a bin start is accepted before the
-   first quad. The bin origin resets to (0, 0), so in the base a quad before
-   the first bin start is mapped against that origin and can reach a tile
-   that no clear has written since the reset. The hand-off of release 1.3
+   first quad, at an earlier edge or in slot 0 of the first quad's pair. The
+   bin origin resets to (0, 0), so in the base a quad before the first bin
+   start is mapped against that origin and can reach a tile that no clear
+   has written since the reset. The hand-off of release 1.3
    is the ECO'd design (metal-only ECO ``prebin``), which withdraws this
    rule: a quad that issues after a reset and before the first bin start
    has issued is outside the bin, is counted into N, reaches no tile and
@@ -189,7 +222,7 @@ at SS and 214 ps at FF after the ``clk`` pin edge.
    * - ``func``
      - ``clk``
      - top
-     - 4,670
+     - 4,671
      - 371.8
      - 382.5
      - 397.8
@@ -197,13 +230,13 @@ at SS and 214 ps at FF after the ``clk`` pin edge.
      - ``clk``
      - tiles
      - 40,784
-     - 365.0
+     - 365.1
      - 380.6
      - 399.0
    * - ``capture``
      - ``clk``
      - top
-     - 4,670
+     - 4,671
      - 371.8
      - 382.5
      - 397.8
@@ -211,21 +244,21 @@ at SS and 214 ps at FF after the ``clk`` pin edge.
      - ``clk``
      - tiles
      - 40,784
-     - 365.0
+     - 365.1
      - 380.6
      - 399.0
    * - ``shift``
      - ``scan_clk0``
      - top
-     - 989
-     - 317.1
+     - 990
+     - 317.2
      - 323.6
-     - 333.1
+     - 333.2
    * - ``shift``
      - ``scan_clk0``
      - tiles
      - 10,196
-     - 310.3
+     - 310.4
      - 321.3
      - 336.4
    * - ``shift``
@@ -240,7 +273,7 @@ at SS and 214 ps at FF after the ``clk`` pin edge.
      - tiles
      - 10,196
      - 310.9
-     - 321.7
+     - 321.8
      - 336.8
    * - ``shift``
      - ``scan_clk2``
@@ -253,7 +286,7 @@ at SS and 214 ps at FF after the ``clk`` pin edge.
      - ``scan_clk2``
      - tiles
      - 10,196
-     - 314.9
+     - 315.0
      - 325.8
      - 340.9
    * - ``shift``
@@ -268,17 +301,14 @@ at SS and 214 ps at FF after the ``clk`` pin edge.
      - tiles
      - 10,196
      - 309.1
-     - 319.9
+     - 320.0
      - 335.0
 
-Reset at SS: every ready and survivor valid is low 585.1 ps after ``rst_n``
+Reset at SS: every ready and survivor valid is low 585.9 ps after ``rst_n``
 falls, the last at ``rast1_ready``.
 
 Column clock gates at SS: ``clk`` rises there 118.2 to 137.9 ps after its
 pin, and ``scan_clk<c>`` falls there 65.8 to 76.5 ps after its own pin.
-
-From the build of commit 785efa3 (run make-signoff-785efa3); the build of
-the record run, from the same flow, gave the same tables.
 
 .. list-table:: Clock insertion delay at FF (ps)
    :header-rows: 1
@@ -293,7 +323,7 @@ the record run, from the same flow, gave the same tables.
    * - ``func``
      - ``clk``
      - top
-     - 4,670
+     - 4,671
      - 205.9
      - 212.9
      - 224.1
@@ -307,7 +337,7 @@ the record run, from the same flow, gave the same tables.
    * - ``capture``
      - ``clk``
      - top
-     - 4,670
+     - 4,671
      - 205.9
      - 212.9
      - 224.1
@@ -321,7 +351,7 @@ the record run, from the same flow, gave the same tables.
    * - ``shift``
      - ``scan_clk0``
      - top
-     - 989
+     - 990
      - 177.4
      - 181.9
      - 187.9
@@ -331,7 +361,7 @@ the record run, from the same flow, gave the same tables.
      - 10,196
      - 173.5
      - 181.1
-     - 190.0
+     - 190.1
    * - ``shift``
      - ``scan_clk1``
      - top
@@ -344,7 +374,7 @@ the record run, from the same flow, gave the same tables.
      - tiles
      - 10,196
      - 173.4
-     - 180.9
+     - 181.0
      - 189.9
    * - ``shift``
      - ``scan_clk2``
@@ -352,7 +382,7 @@ the record run, from the same flow, gave the same tables.
      - 478
      - 178.9
      - 183.6
-     - 189.6
+     - 189.7
    * - ``shift``
      - ``scan_clk2``
      - tiles
@@ -375,14 +405,11 @@ the record run, from the same flow, gave the same tables.
      - 180.1
      - 189.0
 
-Reset at FF: every ready and survivor valid is low 294.2 ps after ``rst_n``
+Reset at FF: every ready and survivor valid is low 294.6 ps after ``rst_n``
 falls, the last at ``rast0_ready``.
 
 Column clock gates at FF: ``clk`` rises there 64.4 to 74.9 ps after its pin,
 and ``scan_clk<c>`` falls there 35.3 to 41.2 ps after its own pin.
-
-From the build of commit 785efa3 (run make-signoff-785efa3); the build of
-the record run, from the same flow, gave the same tables.
 
 Column 0 holds the intake at the west end and the reset synchronizer, and
 column 3 the return intake and the merge at the east end, which is why the
@@ -395,7 +422,7 @@ Reset
 ``rst_n`` is active low. Its fall sets the internal reset at once through
 the two-flop synchronizer in column 0, without a clock edge, and every ready
 and each ``surv*_valid`` is gated by that reset. The readies therefore fall
-within 484.2 ps of ``rst_n`` at SS (258.6 ps at FF), as the tables above
+within 585.9 ps of ``rst_n`` at SS (294.6 ps at FF), as the tables above
 give. Everything in flight is lost. The release is synchronized, and the
 readies come back as the interface specification gives in section Reset.
 With edge 1 the first ``clk`` edge that samples ``rst_n`` high, the edges
@@ -436,25 +463,31 @@ that return a flushed pattern inverted, and the tester's timing of
 hsr_top, section Shift).
 
 A shift cycle runs from a ``scan_clk0`` rising edge to the next, and the four
-columns shift once in it, west to east, 1 ns apart. ``scan_en`` may change
-only after a ``scan_clk3`` rising edge, within its budget of 0.3 ns, and it
-then settles at every register before the next ``scan_clk0`` edge, 1 ns
-later. The reason is given in the specification, section Scan enable in
-shift.
+columns shift once in it, west to east, 1 ns apart. At the pins, ``scan_en``
+may change only between 0.30 and 0.48 ns after a ``scan_clk3`` rising edge,
+and it then settles at every register before the next ``scan_clk0`` edge.
+``scan_in`` changes between 0.31 and 1.79 ns after a ``scan_clk0`` rising
+edge. Each window is the port's budget counted from the reference arrivals
+of section Ports: it opens at the latest early arrival over SS and FF and
+closes one budget (0.3 ns for ``scan_en``, 1.6 ns for ``scan_in``) after the
+earliest late arrival. A change at the pin's edge itself would reach the
+first registers before their clock does. The reason for the ``scan_en`` rule
+is given in the specification, section Scan enable in shift.
 
 A capture is made with ``clk`` pulses at the functional period, with
 ``scan_en`` low and every shift clock low. A ``clk`` edge that comes while a
 column's shift clock is still high makes no edge at that column's OR gate, and
 the column misses the capture. ``scan_clk3`` is the last to fall, 5 ns after
 the ``scan_clk0`` edge of the last load cycle, and the column clock must then
-stay low long enough to make a clean pulse. At SS, ``clk`` takes at least 120.2
-ps from its pin to the OR gates and the fall of a shift clock at most 75.9 ps,
-so the low time at a gate is 44.3 ps longer than between the pins. The top's
+stay low long enough to make a clean pulse. At SS, ``clk`` takes at least 118.2
+ps from its pin to the OR gates and the fall of a shift clock at most 76.5 ps,
+so the low time at a gate is 41.7 ps longer than between the pins. The top's
 timing view asks for up to 157.3 ps of low time on ``clk`` at SS, which we
 take for the column clocks too, so the capture edge must come at least
-113.0 ps after ``scan_clk3`` falls at its pin. We take 5.2 ns as the
-earliest legal capture edge, which keeps 87 ps in hand, and FF needs less. The chain description (Scan chains of hsr_top,
-section Capture) gives the same window.
+115.6 ps after ``scan_clk3`` falls at its pin. We take 5.2 ns as the
+earliest legal capture edge, which keeps 84.4 ps in hand, and FF needs
+less. The chain description (Scan chains of hsr_top, section Capture) gives
+the same window.
 
 .. list-table:: Capture after a load, at the pins (last load edge of ``scan_clk0`` at 0)
    :header-rows: 1
@@ -464,7 +497,9 @@ section Capture) gives the same window.
    * - 0
      - ``scan_clk0`` rises for the last shift of the load
    * - 3
-     - ``scan_clk3`` rises, and ``scan_en`` may fall within its budget of 0.3 ns
+     - ``scan_clk3`` rises
+   * - 3.30 to 3.48
+     - ``scan_en`` may fall
    * - 4
      - ``scan_en`` is low at every register
    * - 5
@@ -480,7 +515,7 @@ section Capture) gives the same window.
 
 The capture mode holds ``scan_en`` at 0, so timing does not check it against
 the capture edge. Raising it only after ``clk`` has fallen keeps it clear of
-the latest register clock (387.3 ps at SS), and raising it at least 1 ns
+the latest register clock (399.0 ps at SS), and raising it at least 1 ns
 before the first unload edge gives it the same time to settle as in a shift
 cycle. A capture of more pulses keeps the period of 833.3 ps, and the rules
 apply to its first and last edge. Later edges are always legal, as long as
@@ -507,11 +542,11 @@ before the unload. One pattern is driven as follows:
      - 2, 3, 4, 5
      - 2, 3, 4, 5
    * - ``scan_en`` falls
-     - 3.2
-     - 3.2
+     - 3.4
+     - 3.4
    * - The functional inputs change
-     - 3.3
-     - 3.3
+     - 3.5
+     - 3.5
    * - ``clk`` rises, the capture edge
      - 5.2
      - 6.5
@@ -607,8 +642,6 @@ beside the top's database, and sign-off takes them from
      - VDD
      - VSS
 
-From the build of commit 863f80f.
-
 The outer columns sit 7.3 um inside the west and east die edges, so a 16 um
 pad there reaches 0.7 um past the edge. The chip's bump plan must allow for
 that.
@@ -627,12 +660,12 @@ power is not included.
      - Per bump (mA)
      - One tile (mW, mA)
    * - Workload, two quads and two returns per cycle over all tiles
-     - 44.17
+     - 44.18
      - 63.1
      - 3.9
      - 4.14, 5.9
    * - Shift, 250 MHz, every clock gate open, reset state (the bound)
-     - 68.02
+     - 68.03
      - 97.2
      - 6.1
      - 7.82, 11.2
@@ -648,18 +681,15 @@ power is not included.
      - 7.0
      - 8.50, 12.1
 
-From the build of commit 785efa3 (run make-signoff-785efa3).
-
 The block's figures include the tiles. The hot-column run gives all eight
 tiles the power of a busy one although only two are, so its current is a
 bound. At 1.25 times the worst power the block draws 139.7 mA per rail.
 Every scan flop inverts on its scan path, so shifting the reset state, one
 value along each chain, toggles more flops than any data a test leaves
-behind (85.4% of a tile's flops and 52.9% of the top's in a mean cycle,
-against 53.4% and 37.4% after traffic). That window is the shift figure of
-record, a bound, and the one after traffic is typical. Release 1.1 drew
-50.79 mW in the workload and 89.28 mW in the hot column at the same clock,
-and release 1.0 at 1.125 GHz 44.87 mW and 80.24 mW.
+behind (85.1% of a tile's flops and 52.6% of the top's in a mean cycle,
+against 53.2% and 37.2% after traffic, by ``make shift-toggles``). That
+window is the shift figure of record, a bound, and the one after traffic is
+typical.
 
 The limit on static drop is 3% of the rail at 1.25 times the worst power,
 from the bump to any cell. A cell in a tile sees the drop of the top's grid
@@ -677,13 +707,13 @@ at the workload's power, 0.5% in the tile and 1.9% at the top.
      - Hot column
    * - Tile
      - 0.5%
-     - 0.255%, 0.256%
+     - 0.251%, 0.256%
      - 0.099%, 0.093%
      - 0.090%, 0.084%
-     - 0.262%, 0.265%
+     - 0.258%, 0.265%
    * - Top, tiles included as loads
      - 1.9%
-     - 0.872%, 1.154%
+     - 0.872%, 1.155%
      - 0.574%, 0.856%
      - 0.472%, 0.663%
      - 0.915%, 1.205%
@@ -692,15 +722,13 @@ at the workload's power, 0.5% in the tile and 1.9% at the top.
      - 1.410%
      - 0.955%
      - 0.752%
-     - 1.469%
+     - 1.470%
    * - Sum at 1.25 times
      - 3%
-     - 1.762%
-     - 1.193%
+     - 1.763%
+     - 1.194%
      - 0.940%
      - 1.837%
-
-From the build of commit 785efa3 (run make-signoff-785efa3).
 
 Sign-off feeds the block at its bumps as ideal sources, so the drop in the
 package and in the chip's own grid up to the bumps is not in these figures.
@@ -787,7 +815,4 @@ spares are all free.
 Open points
 -----------
 
-- No simulation has made a capture after a load. The scan flush loads and
-  unloads with ``scan_en`` held high, so the capture window rests on the
-  timing figures above.
 - Insertion delay was measured at SS and FF only, not at TT.
