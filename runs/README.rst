@@ -605,6 +605,28 @@ the file named in the last column.
      - 
      - 
      - ``release_1_3.rst``
+   * - make-signoff-6ffddb2
+     - 6ffddb2, build begun empty at fbf5960
+     - both and ECO
+     - ``make signoff``; final DEFs of all three with make-signoff-e299032's md5 sums (the tile synthesized again for a comment in its constraints); tile PASS (29), top PASS (31), ECO PASS (32, frozen included); every power run, the IR sum and all own scripts passed, the scan patterns with ``scan_en`` falling at 3.4 ns; the three scan-pattern failing cases failed as they must
+     - +26.1 / +30.1 / +30.6
+     - 0
+     - +6.6 / +2.2 / +1.0
+     - 
+     - 0
+     - 3,826 / 3,023
+     - ``handoff_figures_1_3.rst``
+   * - handoff-6ffddb2
+     - b1fa3f4, build of make-signoff-6ffddb2
+     - both
+     - ``make handoff``: SDC check 14 of 14; reference arrivals of the hand-off constraints read for the shift windows; ``make clock-insertion`` on the ECO'd top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``handoff_figures_1_3.rst``
 
 Cell areas of sign-off runs are sign-off's ``cell_area_um2``; those of flow
 runs are the final report's cells and taps. The power of a trial run is
